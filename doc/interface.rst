@@ -489,7 +489,8 @@ without ``cfg_ack``, until the core leaves reset, and is then done on the reset 
 Register-port reset
 ^^^^^^^^^^^^^^^^^^^
 
-``cfg_ack`` is low while ``cfg_rst_n`` is low. A register-port reset ends any access in progress;
+``cfg_ack`` is low from the third edge of ``cfg_clk`` after ``cfg_rst_n`` falls until the reset
+has been released. A register-port reset ends any access in progress;
 a write in progress may or may not have taken effect. It does not touch the core, its traffic or
 its registers. A request may be raised at any time after
 ``cfg_rst_n`` rises, in the first cycle too. It is served normally, and ``cfg_ack`` rises once
