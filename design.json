@@ -27,7 +27,11 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload", "+test=latency", "+test=datapath", "+test=count",
+      "+test=backpressure", "+test=drain", "+test=registers", "+test=reset_core",
+      "+test=reset_cfg", "+test=reset_both", "+test=random +seed=1", "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/are_model.sv",

@@ -444,8 +444,8 @@ and any address not listed, reads 0 and ignores writes. Every access is acknowle
      - ``STATUS``
      - read, write 1 to clear
      - 0
-     - the OR of the status bits of every update since it was last cleared, bits [3:0] as in
-       `Line state`_, upper bits 0
+     - the OR of the line's status bits after every update since it was last cleared, bits
+       [3:0] as in `Line state`_, upper bits 0
 
 A counter read returns a value taken in the ``clk`` domain while the access is done. It counts
 every event up to some edge in the access, so a read during traffic is only bounded, not exact.
@@ -489,8 +489,9 @@ without ``cfg_ack``, until the core leaves reset, and is then done on the reset 
 Register-port reset
 ^^^^^^^^^^^^^^^^^^^
 
-``cfg_ack`` is low from the third edge of ``cfg_clk`` after ``cfg_rst_n`` falls until the reset
-has been released. A register-port reset ends any access in progress;
+``cfg_ack`` is low once three rising edges of ``cfg_clk`` have passed since ``cfg_rst_n`` fell,
+and stays low until the reset has been released. An access that the ``clk`` side had already
+finished can still raise it before then. A register-port reset ends any access in progress;
 a write in progress may or may not have taken effect. It does not touch the core, its traffic or
 its registers. A request may be raised at any time after
 ``cfg_rst_n`` rises, in the first cycle too. It is served normally, and ``cfg_ack`` rises once
