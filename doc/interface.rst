@@ -259,7 +259,8 @@ Each update is aligned twice, to a base scale B and to B + 1, using the same ran
 for lane i. For a scale T (B or B + 1) the exact addend of lane i is (-1)^s x M x 2^k with
 k = E + S - T - 4 (E4M3) or k = E + S - T - 11 (E5M2). Its magnitude is:
 
-- for k >= 0, M x 2^k, clamped to 32767; the clamp sets lane_saturated when M x 2^k > 32767;
+- for k >= 0, M x 2^k, clamped to 32767; the clamp sets lane_saturated when M x 2^k > 32767
+  in the alignment that the update uses;
 - for k < 0, with d = -k, floor((floor(M x 256 / 2^d) + r_i) / 256), which is stochastic
   rounding with eight random bits; it is 0 whenever d >= 12.
 
@@ -300,13 +301,14 @@ Completions
 
 Every accepted update gets one completion, with its own tag and line, the line's count after
 the update and ``rx_cpl_flag`` set when any status bit of the line is set after the update.
-Completions of updates to one line leave in acceptance order. Completions of updates to
-different lines can leave in another order, because the scheduler reorders updates between
-lines.
+Completions of updates to one bank (the same ``line[1:0]``), and so to one line, leave in
+acceptance order. Completions of updates to different banks can leave in another order,
+because the scheduler reorders updates between banks.
 
 The latency from the edge at which an update is accepted to the first edge at which its
 completion is offered is at most 10 cycles when nothing else is in flight and
-``rx_cpl_ready`` is high.
+``rx_cpl_ready`` is high. With both output readys high, the completion of every update is
+offered within 64 cycles of its acceptance, whatever the other traffic.
 
 Drains
 ------
@@ -339,17 +341,19 @@ Requests that meet
      - outcome
    * - two updates to one line, at any spacing
      - both applied, in acceptance order, with no stall; completions in acceptance order
-   * - updates to different lines
-     - each applied; the order of their completions is free
    * - updates to different lines of one bank (same ``line[1:0]``)
-     - each applied; a bank gives one access a cycle, so traffic to one bank alone runs at one
-       update every two cycles
+     - each applied, completions in acceptance order; a bank gives one access a cycle, so
+       traffic to one bank alone runs at one update every two cycles
+   * - updates to different banks
+     - each applied; the order of their completions is free
    * - a drain and updates to its line
      - the drain returns the line after exactly ``drn_rsp_count`` of the updates, as above
    * - a clearing drain and later updates to its line
      - the updates that the drain did not include start a new block
    * - two drains
      - responses in acceptance order
+   * - an update and a drain of one line accepted at the same edge
+     - the drain is taken as the older of the two
    * - a ``SEED`` write and accepted updates
      - the new state starts between two updates; which two is free
    * - a register access and a core reset

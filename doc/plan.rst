@@ -57,15 +57,19 @@ One update issues per cycle. Update k issued in cycle c is in stage S1 in cycle 
        and its new value is stored with the entry
    * - S1
      - the scheduler issues the entry (at the earliest in the cycle after it landed) and,
-       unless the update is forwarded, presents the read of data and metadata to its bank
+       unless the update is forwarded, presents the read of data and metadata to its bank;
+       only the issued entry's index is registered, and the entry stays held until the end of
+       S2
    * - S2
-     - memory access; the lanes decode; read data, metadata and the line's live flop are
-       captured at the end of the cycle (or the forwarded line, see below)
+     - memory access; the entry's payload (gradients, scale, format, tag, random state) is
+       selected by the registered index and the lanes decode it; read data, metadata and the
+       line's live flop are captured at the end of the cycle (or the forwarded line, see below)
    * - S3
      - the lanes align to the base scale B and to B + 1 and round stochastically
    * - S4
-     - addend select, 32 adders, overflow OR over the lanes, rescale select, scale, count and
-       status update, into R4
+     - two adders per lane (operand plus the B addend and plus the B + 1 addend), the choice
+       between them, overflow OR over the lanes, rescale select, scale, count and status
+       update, into R4
    * - S5
      - R4 is the write data presented to the bank (cycle c + 4); the completion enters the
        completion buffer; R5 takes R4 at the end of the cycle and holds the written line in
@@ -86,7 +90,8 @@ issued before j. Same-line hazards are resolved without stalls:
    * - gap g
      - operand of j
    * - 1
-     - j's S4 takes R4 (k's result) directly; this is the one-cycle loop
+     - j's S4 operand register loads k's S4 result at the end of cycle c + 3, the same value
+       that R4 takes; this is the one-cycle loop
    * - 2
      - j's S4 operand register loads R4 at the end of cycle c + 4
    * - 3
@@ -111,8 +116,10 @@ operand scale). In S4, j's addends are the B alignment if its operand's scale eq
 B + 1 alignment if it is B + 1, which happens only when k rescaled. No other case can occur,
 and an assertion checks it.
 
-The S4 loop runs from R4 through the addend select, the 16-bit add, the 32-lane overflow OR
-and the rescale select (fanout 512) back to R4.
+The S4 loop runs from the operand register through the 16-bit adds, the choice between the
+B and B + 1 sums, the 32-lane overflow OR and the rescale select (fanout 512) back to the
+operand register and R4. Adding both alignments in parallel takes the addend choice out of
+the loop's head, for about 2,700 cells.
 
 Scheduler
 ---------
@@ -126,7 +133,9 @@ another bank is written. With only ``INGRESS_DEPTH`` entries, depth 2 runs at 0.
 cycle on lines in sequence and depth 4 at about 0.98 on random lines, below the targets.
 
 ``rx_upd_ready`` for the next cycle is high when, after this cycle's landing and issue, at
-least one entry is free. It is registered and uses no input of the same cycle but
+least one entry is free. An issued entry is freed at the end of its S2. The random state
+steps in the cycle after a landing, from a pending bit, so that ``rx_upd_valid`` drives a
+single flop, and the landed entry takes the stepped state with it. It is registered and uses no input of the same cycle but
 ``rx_upd_valid``. The drain request queue has two entries and the same rule for
 ``drn_req_ready``.
 
@@ -156,7 +165,9 @@ In each cycle, from the state at the start of the cycle:
 4. Of the updates that may issue, the oldest issues. A drain that may issue issues in the same
    cycle, since it is then in another bank.
 
-A drain clears its line (when complete and asked to) at the end of its S2. An update samples the
+A drain clears its line (when complete and asked to) at the end of its S2. The live flop is
+written one cycle later, and a live read in between sees the pending clear, which gives the
+same result. An update samples the
 live flop with its read data at the end of its own S2, so an update issued after a clearing
 drain starts a new block. Since a drain waits for the updates of its line in flight and blocks
 younger updates to its bank, no update can be forwarded across a clear.

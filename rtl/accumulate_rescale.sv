@@ -189,21 +189,22 @@ module accumulate_rescale (
   // OPERAND SELECT
   // A gap-1 successor takes the S4 sum into its operand register, so that the S4 loop runs from
   // that register alone and no select with a 512-bit fanout sits at its head.
+  logic [511:0] operand4_held_data;
+
+  assign operand4_held_data = stage3_gap2 ? result_data : operand3_data;
+
   always_comb begin
     if (stage3_gap1) begin
-      operand4_next_data = sum_data;
       operand4_next_scale = sum_scale;
       operand4_next_count = sum_count;
       operand4_next_status = sum_status;
       operand4_next_scale_max = sum_scale_max;
     end else if (stage3_gap2) begin
-      operand4_next_data = result_data;
       operand4_next_scale = result_scale;
       operand4_next_count = result_count;
       operand4_next_status = result_status;
       operand4_next_scale_max = result_scale_max;
     end else begin
-      operand4_next_data = operand3_data;
       operand4_next_scale = operand3_scale;
       operand4_next_count = operand3_count;
       operand4_next_status = operand3_status;
@@ -265,6 +266,8 @@ module accumulate_rescale (
     logic [15:0] rescaled_next;
     logic [15:0] plain;
     logic [15:0] rescaled;
+    logic [15:0] forward_plain;
+    logic [15:0] forward_rescaled;
 
     assign addend_base = lane_addend[34*i +: 15];
     assign addend_next = lane_addend[34*i+15 +: 15];
@@ -287,6 +290,11 @@ module accumulate_rescale (
     assign plain = use_next_alignment ? sum_next[15:0] : sum_base[15:0];
     assign rescaled = use_next_alignment ? rescaled_next : rescaled_base;
     assign sum_data[16*i +: 16] = block_overflow ? rescaled : plain;
+
+    // The block overflow arrives last, so it is also the last select into the operand register.
+    assign forward_plain = stage3_gap1 ? plain : operand4_held_data[16*i +: 16];
+    assign forward_rescaled = stage3_gap1 ? rescaled : operand4_held_data[16*i +: 16];
+    assign operand4_next_data[16*i +: 16] = block_overflow ? forward_rescaled : forward_plain;
   end
 
   assign block_overflow = use_next_alignment ? (|overflow_next) : (|overflow_base);

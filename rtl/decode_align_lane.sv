@@ -50,7 +50,7 @@ module decode_align_lane #(
   assign decode_mantissa = decode_invalid ? 4'd0 : (format ? e5m2_mantissa : e4m3_mantissa);
   assign decode_power = format ? e5m2_power : e4m3_power;
 
-  // Left shift of the mantissa, less 3, for base scale 0: E + S + 7 for E4M3 and E + S for E5M2.
+  // Shift count at base scale 0, offset by 3 so that right shifts of up to three bits stay positive.
   assign decode_shift = {4'd0, decode_power} + {1'b0, scale} + (format ? 9'd0 : 9'd7);
 
   // STAGE 3 REGISTERS
@@ -122,7 +122,7 @@ module decode_align_lane #(
     .gated_clk   (stage4_clock)
   );
 
-  // The magnitudes leave inverted for a negative gradient; the adder adds the sign as carry-in.
+  // A negative gradient leaves its magnitudes inverted, and the adder adds the sign as carry-in.
   always_ff @(posedge stage4_clock) begin
     addend[14:0] <= magnitude_base ^ {15{stage3_sign}};
     addend[29:15] <= magnitude_next ^ {15{stage3_sign}};

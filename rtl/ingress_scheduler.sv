@@ -1,6 +1,6 @@
 // Ingress buffer with its random state, and the bank scheduler for updates and drains.
 module ingress_scheduler #(
-  parameter int INGRESS_DEPTH = 4
+  parameter int INGRESS_DEPTH = 2
 ) (
   input  logic         clk,
   input  logic         port_reset,
@@ -54,8 +54,8 @@ module ingress_scheduler #(
   logic                            landing;
   logic [ENTRIES-1:0]              entry_valid;
   logic [ENTRIES-1:0]              write_select;     // one-hot free entry that takes the next beat
-  logic [ENTRIES-1:0][PAYLOAD-1:0] entry_payload;
-  logic [ENTRIES-1:0][ENTRIES-1:0] entry_older;      // [e][f] set when entry f is older than e
+  logic [PAYLOAD-1:0]              entry_payload [ENTRIES];
+  logic [ENTRIES-1:0]              entry_older [ENTRIES];  // [e][f] set when entry f is older than e
   logic [ENTRIES-1:0][1:0]         drains_ahead;     // queued drains accepted before the entry
   logic [ENTRIES-1:0]              issue;
   logic                            issue_any;

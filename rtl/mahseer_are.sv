@@ -1,6 +1,6 @@
 // Mahseer-ARE block-scaled FP8 gradient reduction engine.
 module mahseer_are #(
-  parameter int INGRESS_DEPTH = 4
+  parameter int INGRESS_DEPTH = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -285,6 +285,7 @@ package are_model;
     longint unsigned index_by_tag[int];
     drain_t drains[$];
     int discarded[int];
+    int bank_order[4][$];
     longint unsigned updates_accepted;
     longint unsigned drains_accepted;
     longint unsigned completions_sent;
@@ -304,6 +305,7 @@ package are_model;
       by_tag.delete();
       index_by_tag.delete();
       drains.delete();
+      for (int b = 0; b < 4; b++) bank_order[b].delete();
       for (int i = 0; i < LINES; i++) lines[i].clear_all();
       set_seed(SEED_RESET);
       updates_accepted = 0;
@@ -372,6 +374,7 @@ package are_model;
       history.updates.push_back(update);
       by_tag[int'(tag)] = update;
       index_by_tag[int'(tag)] = history.accepted;
+      bank_order[line[1:0]].push_back(int'(tag));
       updates_accepted++;
     endfunction
 
@@ -424,6 +427,11 @@ package are_model;
       if (line != update.line)
         return fail($sformatf("completion tag %0h: line %0d, update went to line %0d", tag, line,
                               update.line));
+      // updates to one bank issue oldest first, so their completions keep acceptance order
+      if (bank_order[update.line[1:0]].size() == 0 || bank_order[update.line[1:0]][0] != int'(tag))
+        return fail($sformatf("completion tag %0h of bank %0d left out of acceptance order", tag,
+                              update.line[1:0]));
+      void'(bank_order[update.line[1:0]].pop_front());
       history = lines[update.line];
       if (record.index != history.next_completion)
         return fail($sformatf("completion tag %0h of line %0d left out of acceptance order", tag,

@@ -1261,6 +1261,30 @@ module mahseer_are_tb;
     wait_quiet();
   endtask
 
+  // At B = 254 only some lanes overflow, so the others must keep their own sums.
+  task automatic top_scale_mixed(logic [7:0] line, int first_large);
+    logic [255:0] grad;
+    grad = '0;
+    for (int lane = 0; lane < 32; lane++)
+      grad[8 * lane +: 8] = (lane % 4 == first_large) ? 8'h7E : 8'(8'h20 + lane);
+    wait_quiet();
+    plan_sync();
+    for (int j = 0; j < 4; j++)
+      plan_push(make_beat(line, grad, 8'd254, 1'b0, j % 2));
+    wait_quiet();
+    drain_queue.push_back(make_drain(line, 1'b1, 0, 0));
+    wait_quiet();
+
+    // from 253 at gap 1: the second update raises the block to 254, and the third uses the
+    // B + 1 alignment while its large lanes clamp
+    plan_sync();
+    for (int j = 0; j < 4; j++)
+      plan_push(make_beat(line, grad, 8'd253, 1'b0, 0));
+    wait_quiet();
+    drain_queue.push_back(make_drain(line, 1'b1, 0, 0));
+    wait_quiet();
+  endtask
+
   task automatic rate_check(string name, int count, int mode, logic [7:0] line, real low);
     longint start_taken;
     longint start_cycle;
@@ -1288,6 +1312,8 @@ module mahseer_are_tb;
       gap_sequence(gap, 1'b1, 1'b1, 18, 8'(gap * 4 + 2));
       gap_sequence(gap, 1'b1, 1'b0, 18, 8'(gap * 4 + 3));
     end
+    for (int first = 0; first < 4; first++)
+      top_scale_mixed(8'(120 + first), first);
     gap_sequence(1, 1'b0, 1'b0, 60, 8'd100);
     gap_sequence(1, 1'b0, 1'b1, 60, 8'd101);
     for (int gap = 1; gap <= 6; gap++) begin
@@ -1431,6 +1457,24 @@ module mahseer_are_tb;
     wait_quiet();
   endtask
 
+  task automatic stream_with_other(logic [7:0] line, logic [7:0] other);
+    wait_quiet();
+    stream_line = line;
+    stream_large = 2;
+    stream_mode = STREAM_LINE;
+    clocks(30);
+    stream_mode = STREAM_OFF;
+    @(negedge clk);
+    update_queue.push_back(typical_beat(other, 5));
+    stream_mode = STREAM_LINE;
+    clocks(64);
+    if (model.lines[other].next_completion <= model.lines[other].accepted)
+      bench_fail($sformatf("update to line %0d waits over 64 cycles behind a stream to line %0d",
+                           other, line));
+    stream_stop();
+    wait_quiet();
+  endtask
+
   task automatic test_drain();
     logic [7:0] other;
     longint other_taken;
@@ -1466,6 +1510,10 @@ module mahseer_are_tb;
       bench_fail("an update to another line of the bank waits behind a same-line stream");
     stream_stop();
     wait_quiet();
+
+    // each bank: another line's update behind a same-line stream completes in bounded time
+    for (int bank = 0; bank < 4; bank++)
+      stream_with_other(8'(bank + 28), 8'(bank + 48));
 
     // drains in a row: order, empty lines, incomplete drains keep the line
     for (int i = 0; i < 12; i++) drain_queue.push_back(make_drain(8'($urandom_range(255, 0)), 1'(i % 2), i % 3, 0));
