@@ -322,8 +322,11 @@ leave in the order in which the requests were accepted.
 A drain returns the line after a whole number of updates. Take the updates to the line since it
 was last emptied, in acceptance order. A drain whose response has count n (below 65535) returns
 the line exactly as it stood after the first n of them. The n includes every update to the
-line whose completion left before the drain was accepted. Which later updates are included is
-free. When a clearing drain returns n, update n + 1 and the updates after it start a new block,
+line whose completion left before the drain was accepted. Whether the other updates of the
+line are included is free, whether they were accepted before or after the drain, but the
+included ones are always the first n. While completions are held back (``rx_cpl_ready`` low),
+a drain can be answered before an update of its line that was accepted before it, and with
+clear that update then starts the new block. When a clearing drain returns n, update n + 1 and the updates after it start a new block,
 with the first of them taking the empty-line rules.
 
 A drain of a line that keeps getting updates is not delayed without bound. With

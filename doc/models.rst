@@ -107,23 +107,23 @@ the state between the two rules of a cycle.
    * - ``messages_data``
      - data, order and ownership, three drain kinds
      - 3,036,672
-     - 23 s
+     - 24 s
    * - ``messages_liveness``
      - liveness, drains without clear, no data
      - 1,498,656
-     - 71 s
+     - 76 s
    * - ``pipeline_data_high``
      - data, eight completion entries, readys high
      - 3,222,301
-     - 48 s
+     - 53 s
    * - ``pipeline_data_stall``
      - data, three completion entries, readys free
      - 8,127,975
-     - 149 s
+     - 146 s
    * - ``pipeline_wait_high``
      - wait limits 11 and 11, readys high
      - 1,733,476
-     - 17 s
+     - 14 s
    * - ``pipeline_wait_stall``
      - wait limits 13 and 19, readys free
      - 7,855,097
@@ -322,9 +322,9 @@ lines in sequence, and at least 0.976 with drains at every depth. Without them, 
 at 0.800 on lines in sequence and depth 4 at 0.981 on random lines, as the plan says, and
 drains to the line just updated pull depth 2 down to 0.747.
 
-The longest wait from landing to issue grows with the depth. At depth 6 it is 24 cycles for
-an update and 26 for a drain (random lines, drains to the line just updated, and one bank
-with random drains). The longest drain latency, from the accepting edge to the first edge at
+The longest wait from landing to issue grows with the depth. At depth 6 it is 26 cycles for
+an update and 26 for a drain, both with every update in one bank and drains to random lines
+of that bank. With random lines it is 24 and 26 cycles. The longest drain latency, from the accepting edge to the first edge at
 which ``drn_rsp_valid`` is high for a drain accepted with no other drain waiting, is 22
 cycles, against 48 in the interface notes (section Drains). This is the longest seen in these
 workloads, not a proven bound.
@@ -339,8 +339,8 @@ Findings
   completion had not left when the drain was accepted, but a testbench that expects the
   drain to include every update accepted before it will fail.
 - The plan's bounded-wait text counts four cycles for the writes ahead and one or two cycles
-  for each older entry. A drain that follows an update of its own line waits four cycles
-  for that update and then needs the port, so it costs the entries behind it five cycles
+  for each older entry. A drain that follows an update of its own line issues five cycles
+  after that update at the earliest, so the entries behind the drain lose five cycles
   (tests D5 and D6). Older updates of other banks also delay an update, one issue slot each.
   The longest waits are 10 cycles in the model and 26 at depth 6 in the cycle count.
 - No counterexample was found to same-line order, forwarding from R4 and R5, the clear at the

@@ -140,6 +140,15 @@ single flop, and the landed entry takes the stepped state with it. It is registe
 ``drn_req_ready``.
 
 Every update entry and drain request carries its age, kept as an age matrix over all entries.
+An update and a drain accepted at the same edge are ordered with the drain older.
+
+The eight completion entries and the two response entries do not include the output
+registers, which load only from their buffers, so up to nine completions and three responses
+can wait while a ready is low. An update owes a completion entry from its issue until its
+completion enters the buffer at the end of S5, and the entry's credit returns one cycle after
+it leaves the buffer. A drain owes a response entry during its S2, at the end of which its
+response enters the response buffer. The live flop of a line is set by the write at the end
+of S5.
 
 Bank ports
 ^^^^^^^^^^
@@ -158,7 +167,9 @@ In each cycle, from the state at the start of the cycle:
    the drain queue is a candidate when a response entry is free (two, less those held and owed).
    An entry that is not a candidate blocks nothing.
 2. In each bank, only the oldest candidate to that bank may issue. This keeps updates to a line
-   in acceptance order, lets a drain pass no older update to its bank, and bounds every wait.
+   in acceptance order, lets a drain pass no older candidate of its bank, and bounds every
+   wait. A drain does pass an older update of its bank, even one of its own line, when that
+   update is not a candidate because the completion entries are full.
 3. That oldest candidate issues when its bank port is free in this cycle. A forwarded update
    needs no port. A drain also needs no update to its line in flight (issued in the four cycles
    before), so that it reads the line after a whole number of updates.
@@ -176,8 +187,13 @@ Bounded wait
 ^^^^^^^^^^^^
 
 With both output readys high, a candidate that is the oldest of its bank waits at most four
-cycles for the writes ahead of it. A drain in addition waits at most four cycles for the updates
-of its line in flight. Older entries of its bank go first, one a cycle or two.
+cycles for the writes ahead of it. A drain issues five cycles after the last update of its line
+at the earliest. Each older candidate of its bank goes first, and each older update of another
+bank can take the issue slot, so the wait of an entry grows with the entries ahead of it. The
+pipeline model (three update entries, one drain entry) reaches 10 cycles for an update and for
+a drain, and the cycle count reaches 26 cycles at depth 6. An update waits at most 12 cycles
+in which ``rx_cpl_ready`` is high and a drain at most 18 in which ``drn_rsp_ready`` is high,
+whatever the other ready does.
 
 Throughput
 ^^^^^^^^^^
