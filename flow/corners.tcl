@@ -1,0 +1,101 @@
+source flow/settings.tcl
+set_thread_count $::env(THREADS)
+set platform_dir $::env(PLATFORM_DIR)
+set flow_build $::env(FLOW_BUILD)
+
+# SLOW AND FAST CORNERS
+# Setup is repaired at the slow corner and hold at the fast one, so both are
+# loaded before the database. The macros have only a typical view, which
+# serves both corners.
+define_corners slow fast
+source $platform_dir/liberty_suppressions.tcl
+foreach corner {slow fast} code {SS FF} {
+  foreach vt {LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $code]
+    }
+  }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram7_64x256.lib
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram7_64x28.lib
+}
+
+read_db $::env(STAGE_INPUT)
+
+# Every stage after the tree reads the SDC with the tree built, so that port
+# delays count from the registers' mean arrival; the tree stage sets 0 first.
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(FUNC_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# The platform's clock wire estimate (51 ohm/um) is for a thin layer; the
+# tree is routed on M5 and above, which has 19.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+# PORT REGISTER SKEW
+# Registers that an input reaches, or that reach an output, through logic
+# alone, against the mean slow-corner arrival of all registers of their clock.
+proc report_port_skew {} {
+  set block [ord::get_db_block]
+  set skipped {clk cfg_clk scan_en test_mode rst_n cfg_rst_n}
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in $skipped || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set queue [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$output != [$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDFH|DFF|DLL|DHL)} $master] || [[$inst getMaster] isBlock]} {
+          set clock_pin [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]
+          dict set registers [string map {\\ {}} "[$inst getName]/$clock_pin"] 1
+          continue
+        }
+        if {[string match ICG* $master]} continue
+        foreach other [$inst getITerms] {
+          if {[$other getNet] eq "NULL" || [$other isOutputSignal] == $output || [$other getSigType] ne "SIGNAL"} continue
+          lappend queue [$other getNet]
+        }
+      }
+    }
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set period [get_property $clock period]
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -clock $name] {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    if {$count == 0} continue
+    set mean [expr {$sum / $count}]
+    set worst 0.0
+    set worst_pin ""
+    set ports 0
+    foreach pin [all_registers -clock_pins -clock $name] {
+      if {![dict exists $registers [get_full_name $pin]]} continue
+      incr ports
+      set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts [format "port skew %s: %d of %d registers on port paths, worst %+.1f ps from the mean %.1f ps at %s (window %.1f ps)" \
+      $name $ports $count $worst $mean $worst_pin [expr {max(0.05 * $period, 30.0)}]]
+  }
+}

@@ -1,0 +1,40 @@
+source flow/corners.tcl
+
+set final [file dirname $::env(STAGE_OUTPUT)]
+file mkdir $final/parasitics
+
+# FILL
+# Fill and decap of the primary Vt (LVT), largest first.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement
+global_connect
+
+# DATABASE, DEF AND NETLIST
+# All three are written before extraction, which drops the router's patches.
+write_db $::env(STAGE_OUTPUT)
+write_def $final/final.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $final/final.v
+
+# PARASITICS
+# The reduced rules have one corner, so each corner's file holds the same
+# extraction; each is read for its own corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {SS TT FF} {
+  write_spef $final/parasitics/$corner.spef
+}
+read_spef -corner slow $final/parasitics/SS.spef
+read_spef -corner fast $final/parasitics/FF.spef
+
+# FINAL REPORT
+report_design_area
+report_cell_usage
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew -setup
+report_port_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -format full_clock_expanded -group_path_count 1 -fields {slew cap fanout}
+report_checks -path_delay min -format full_clock_expanded -group_path_count 1 -fields {slew cap fanout}

@@ -1,0 +1,74 @@
+source flow/corners.tcl
+
+# Global routing is judged by overflow, then by setup and hold on its
+# parasitics; detailed routing starts only if both are nearly met.
+set setup_limit -25.0
+set hold_limit -5.0
+
+# LAYERS
+# Signals and clocks route on M2 to M7. With the platform's flat 0.25, the
+# first route of the placed design overflowed mostly vertically in the
+# centre strip and horizontally over column A, where only M6 crosses the
+# macros. The straps already block about a fifth of M6 and M7, so those two
+# keep most of what is left; M2 keeps room for the cell pins.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+# ROUTE
+pin_access
+set congestion $flow_build/reports/congestion.rpt
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose} message]} {
+  write_db [file rootname $::env(STAGE_OUTPUT)]_failed.odb
+  utl::error FLW 401 "Global routing left overflow ($message); see $congestion."
+}
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# ANTENNAS
+# The kit's LEF has no antenna rules and no diode, so a violation here can
+# only be repaired by jumpers.
+if {[check_antennas] > 0} {
+  repair_antennas -jumper_only -iterations 3
+  check_antennas
+}
+check_placement -verbose
+
+# JUDGEMENT
+estimate_parasitics -global_routing
+report_design_area
+report_tns
+report_port_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "global route: setup %.1f ps, hold %.1f ps" $setup $hold]
+write_guides $flow_build/route.guide
+if {$setup < $setup_limit || $hold < $hold_limit} {
+  write_db [file rootname $::env(STAGE_OUTPUT)]_failed.odb
+  utl::error FLW 402 [format "Timing at global route is not nearly met: setup %.1f ps (limit %.1f), hold %.1f ps (limit %.1f)." \
+    $setup $setup_limit $hold $hold_limit]
+}
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,2 @@
+source flow/settings.tcl
+set max_routing_layer M8
