@@ -122,3 +122,6 @@ check-floorplan: $(BUILD)/2_5_taps.odb $(PLACED_DB)
 
 check-floorplan-cases: $(BUILD)/2_5_taps.odb $(BUILD)/2_6_scan.odb $(PLACED_DB)
 	BUILD=$(BUILD) PLACED_DB=$(PLACED_DB) THREADS=$(THREADS) sh tests/cases/floorplan/run.sh
+
+# FRAGMENTS
+-include mk/*.mk

@@ -65,14 +65,20 @@ set_input_delay {*}$register_outside -min 0 $register_misc_inputs
 # bounded by one clk period without clock latency, and hold is cut because
 # the two clocks have no phase relation.
 set crossing_bound [get_property [get_clocks clk] period]
-set synchronizer_inputs [get_pins {u_register_port.u_request_sync.stage_first*/D u_register_port.u_ack_sync.stage_first*/D}]
+set request_synchronizer [get_pins {u_register_port.u_request_sync.stage_first*/D}]
+set ack_synchronizer [get_pins {u_register_port.u_ack_sync.stage_first*/D}]
 set request_fields [get_cells {u_register_port.request_write* u_register_port.request_addr* u_register_port.request_wdata*}]
 set read_fields [get_cells {u_register_port.read_data*}]
 
-# Request level and acknowledge into their synchronizers.
-set_max_delay -ignore_clock_latency $crossing_bound -to $synchronizer_inputs
+# Request level and acknowledge into their synchronizers. Each first stage also
+# takes its own domain's synchronous reset, so the exceptions start at the far
+# clock and leave that reset path timed as usual.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks cfg_clk] -to $request_synchronizer
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to $ack_synchronizer
 # No hold relation across the synchronizer inputs.
-set_false_path -hold -to $synchronizer_inputs
+set_false_path -hold -from [get_clocks cfg_clk] -to $request_synchronizer
+# No hold relation from the acknowledge into the cfg_clk synchronizer.
+set_false_path -hold -from [get_clocks clk] -to $ack_synchronizer
 
 # Held request fields, read in clk once the request is synchronized.
 set_max_delay -ignore_clock_latency $crossing_bound -from $request_fields -to [get_clocks clk]

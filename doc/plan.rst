@@ -202,6 +202,117 @@ An update costs its bank a read and a write, and a drain a read. At one update a
 over four banks, each port is busy about half the time, which leaves room for drain reads.
 Traffic to one bank alone runs at one update every two cycles.
 
+Size
+----
+
+We count cells in the synthesized netlist at the slow corner, with LVT first and SLVT where
+synthesis chose it. The requirement plans about 48,000 cells, and ``INGRESS_DEPTH`` moves the
+size most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - flops
+     - cell area
+   * - first synthesis, depth 4 (8 entries)
+     - 64,371
+     - 9,955
+     - 7,881 um2
+   * - depth 4 after the timing changes of the RTL
+     - 65,926
+     - 9,693
+     - 8,070 um2
+   * - depth 2 (6 entries), the chosen setting
+     - 63,956
+     - 8,999
+     - 7,713 um2
+
+Depth 2 comes nearest 48,000, and it still meets the throughput targets (99.88 updates per 100
+cycles, 98.38 with drains, from the testbench's workload). The design is 33% above the plan's
+figure. About 9,000 flops are inherent to the function: six ingress entries of 328 bits, the
+two aligned addends per lane (1,088 flops), the captured and forwarded lines (R4, R5, the S2
+capture and the S4 operand, 540 bits each), the completion buffer, and the drain response
+buffer and output register (1,632 flops). The second adder of each lane adds about 2,700
+cells to close the S4 loop. Synthesis maps to small cells (NAND2, AO21, inverters), about 6.5
+cells a flop. Nothing was added or removed to reach a size.
+
+Floorplan
+---------
+
+The outline follows from the depth-2 synthesis: standard cells and macros over a core at 48%
+utilization, 2:3, the long edge west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 170.64 x 254.88 um (48.2% at the floorplan)
+   * - die
+     - 174.96 x 259.20 um (core margin 2.16 um, eight rows)
+   * - macros
+     - 8 x fakeram7_64x256 (33.25 x 46.80 um), 4 x fakeram7_64x28 (14.63 x 6.00 um), 12,800 um2
+   * - west band
+     - 62.2 um: update and completion pins, ingress, scheduler, completion buffer, lanes
+   * - column A
+     - x = 64.4 to 97.6 um, the low macros of banks 0 (north) to 3, mirrored, pins east
+   * - centre strip
+     - 29.8 um: operand selects, forwarding, adders, rescale, R4 and R5
+   * - column B
+     - x = 127.4 to 160.7 um, the high macros, pins west, level with their partners
+   * - east band
+     - 12.1 um: drain request landing, response buffer and output register
+   * - 64x28
+     - at the north and south ends of both columns, in their column's orientation
+   * - pins
+     - 348 west (M4, lane 0 north), 580 east (M4, accumulator 0 north), 121 south (M5)
+
+The west edge carries 348 pins over 255 um, one every 0.73 um on M4 (0.048 um pitch), and the
+east edge 580, one every 0.44 um. Halos keep rows 2.16 um from the macros, and soft placement
+blockages keep the mouths of the centre strip open.
+
+Timing budgets
+--------------
+
+At SS, 0.63 V, 100 C, with 5% OCV on cells and nets, the period is 1176 ps, less 35 ps of setup
+uncertainty, so 1141 ps for logic in one stage. The macros have a typical view only and carry a
+10% derate, so a read gives its data about 240 ps after the clock and a macro input needs about
+55 ps of setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside
+     - inside, less uncertainty
+     - path inside
+   * - receive-layer inputs
+     - 765 ps
+     - 376 ps
+     - input buffer into an ingress entry or into the completion load enable (``rx_cpl_ready``)
+   * - receive-layer outputs
+     - 765 ps
+     - 376 ps
+     - clock to output of an edge flop and the pin buffer
+   * - drain inputs
+     - 530 ps
+     - 611 ps
+     - into a drain request entry, or ``drn_rsp_ready`` into 544 load enables
+   * - drain outputs
+     - 530 ps
+     - 611 ps
+     - clock to output of an edge flop
+   * - register port
+     - 2.5 ns
+     - 2.465 ns
+     - into or out of ``cfg_clk`` flops at the south edge
+
+After placement at depth 2 (ideal clocks, placement parasitics), every budget is met. The
+S4 loop is the worst path of the block, at +8.6 ps.
+
 Clocks and resets
 -----------------
 
@@ -237,3 +348,177 @@ Scan is full. Every flop but those of the reset synchronizers and the first stag
 synchronizer is swapped for the scan flop and stitched by location into eight chains. No
 chain mixes clocks without a lockup latch, and no chain ends on a synchronizer's first stage.
 The scan ports exist in the RTL, with the outputs tied low until stitching.
+
+Power grid
+----------
+
+The block is fed from bumps, one array for each rail at a 50 um pitch, the VSS array offset by
+half a pitch in x and y. M7 is the top metal, so a bump pad cannot pick one rail out of
+interleaved straps. We therefore group each rail's M7 straps into a bundle under its own bump
+columns and draw a solid 16 um single-rail M7 pad at every bump site over the core. The pads
+are the only feed points of the drop analysis and of sign-off's power sources.
+
+Straps
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - layer
+     - straps
+   * - M1, M2
+     - 0.018 um rails on every row
+   * - M5
+     - 0.12 um, one pair every 5.4 um; over the 64x256 macros one pair every 2.7 um and over
+       the 64x28 macros one pair every 1.35 um, joined to their M4 supply pins
+   * - M6
+     - 0.544 um, one pair every 5.376 um (84 tracks), VSS centred at y = 2.672 + 5.376k um and
+       VDD 2.688 um above; across each 64x28 row four more VDD straps midway
+   * - M7
+     - bundles of twenty 0.544 um straps at 0.64 um (12.7 um in all), one bundle per bump column
+   * - M7 pads
+     - 16 x 16 um, one rail each, at every bump site whose pad lies inside the core
+
+The M7 straps are the block's supply pins, and the top level's M7 grid continues over them, so
+their place is a fixed rule from the die origin. M7 tracks lie at x = 0.016 + 0.064n um.
+
+* A VDD bundle is centred on the M7 track nearest x = 12.5 + 50k um and a VSS bundle on the
+  track nearest x = 37.5 + 50k um (k = 0, 1, 2 and so on).
+* Strap m of a bundle (m = 0 to 19) is centred at the bundle centre + (m - 9.5) x 0.64 um.
+* The bumps are at (12.5 + 50i, 12.5 + 50j) um for VDD and (37.5 + 50i, 37.5 + 50j) um for VSS.
+
+On the 176.3 x 263.5 um die this gives four VDD bundles (x = 12.496, 62.480, 112.528 and
+162.512 um), three VSS bundles (x = 37.520, 87.504 and 137.488 um), 20 VDD pads and 15 VSS pads.
+The origin at 12.5 um, in place of 25 um, keeps every point of the core within about 36 um of
+a bundle and a pad row of each rail. With the array at 25 um the west and east edges of the
+core were 48 um from the nearest VSS or VDD bundle, and the drop there was twice that of the
+interior.
+
+Current
+^^^^~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - load at SS, 0.63 V
+     - power
+     - note
+   * - 8 x fakeram7_64x256
+     - 32 mW
+     - 4 mW each
+   * - 4 x fakeram7_64x28
+     - 4 mW
+     - 1 mW each
+   * - logic (sequential, combinational, ideal clock)
+     - 55.1 mW
+     - report_power at default activity, placed
+   * - total
+     - 91.1 mW
+     - 145 mA over 44,570 um2 of core
+
+The mean current density is 3.25 uA/um2. A 64x256 draws 4.08 uA/um2 over its area, and a
+64x28 draws 11.4 uA/um2, the densest load of the block.
+
+Drop
+^^^^
+
+The target is 3% of 0.63 V, 19 mV, on each rail, for the whole block from the pads. The sheet
+resistances are those of the kit's extraction rules at minimum width: M1 0.563, M2 0.535,
+M4 0.433, M5 0.456, M6 0.380 and M7 0.400 ohm per square. Current spreads from a pad along its
+bundle on M7, across on M6 to the midpoint between two bundles of the rail, and down through M5
+to the rails. For a strap that collects a uniform current over a length L the drop is
+r J w L^2 / 2, where r is its resistance per um and w the width that it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - path
+     - worst case
+     - estimate
+   * - M7 bundle, pad edge to the core edge (VDD, north)
+     - L = 40.9 um, w = 50 um
+     - 5.0 mV
+   * - M7 bundle, pad edge to the midpoint between pads
+     - L = 17 um
+     - 0.9 mV
+   * - M6, bundle edge to the midpoint between bundles
+     - L = 18.7 um, w = 5.376 um
+     - 2.2 mV
+   * - M6, bundle edge to the core edge (VSS, east and west)
+     - L = 30.3 um
+     - 5.6 mV
+   * - V5 and V1 to V4, M1 and M2 rails
+     - one intersection
+     - 1.9 mV
+
+The worst logic point is thus about 9 mV on either rail. The 64x28 is the exception. It is
+6 um tall, so one M6 strap of each rail crosses it, and its full current must come through
+that strap and five M5 vias. The rail whose bundle does not pass over it (VDD at every
+64x28) read 38 mV in the first analysis. The extra M6 straps and the finer M5 bring it under
+the target.
+
+Tracks for signals
+^^^^^^^^^^^^^^^^~~
+
+A 0.544 um strap with its 0.072 um wide-metal spacing blocks 11 tracks. On M6 the regular
+straps block 22 of every 84 tracks (27%), so 61 of 84 remain. Over column A, whose four 64x256
+macros span 200 um, that is about 2,270 tracks for the 1,100 lane addend wires, and over
+column B the same for the 544 drain response wires. The extra VDD straps lie only in the two
+64x28 rows at the column ends.
+
+On M7 a bundle and its spacing block 201 of the 391 tracks in every 25 um. A pad blocks its
+16 um for 16 um of height every 50 um along the bundle, so a long vertical M7 route can only
+use the 9 um lanes between pad columns (x = 20.5 to 29.5 um, 45.5 to 54.5 um and so on), 36%
+of the tracks. In the centre strip the VDD bundle at 112.5 um leaves the 6 um and 7.8 um at
+its sides. Vertical buses in the strip therefore run on M5 and M3, and M6 and M7 carry the
+wires that cross the macro columns.
+
+A global route of the final placement, stopped after ten rip-up rounds, left 709 overflows at
+32% total usage: 441 on M6 and 145 on M4, and 528 of the 620 congested boxes lie over the two
+macro columns. The router's own count of M7 resources (420,000 after derating, against 984,000
+on M5) shows what the bundles and pads take. The M6 budget over the columns is therefore where
+the grid binds, and it is the first thing to watch at routing.
+
+Measured
+^^^^^^^^
+
+OpenROAD's analyze_power_grid on the placed design, with the macros at 4 mW and 1 mW, the logic
+at its default activity, and a 16 um source at each pad centre and none elsewhere. The grid was
+settled on earlier placements of the RTL (the first row on one, the next three on another), and
+the last row is the final placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - grid
+     - VDD worst
+     - VSS worst
+     - worst point
+   * - bumps from 25 um, eight-strap bundles
+     - 34.0 mV
+     - 39.9 mV
+     - 64x28
+   * - bumps from 12.5 um, twenty-strap bundles
+     - 37.8 mV
+     - 10.3 mV
+     - 64x28 (VDD)
+   * - and four more VDD M6 straps per 64x28 row
+     - 18.2 mV
+     - 10.3 mV
+     - 64x28 (VDD)
+   * - and M5 at 1.35 um over the 64x28
+     - 16.3 mV
+     - 8.0 mV
+     - 64x28 (VDD), logic (VSS)
+   * - the same grid, final placement
+     - 15.8 mV (2.51%)
+     - 8.3 mV (1.31%)
+     - 64x28 (VDD), logic (VSS)
+
+On the final placement the worst logic cell sees 8.2 mV on VDD and 8.3 mV on VSS, close to the
+estimate. The macros have only typical views and the logic power rests on a default activity,
+so these figures are estimates until sign-off reads the workload's activity.

@@ -35,16 +35,21 @@ signoff_verdict() {
 
 mkdir -p build/ci
 
+# REDUCED TECHNOLOGY
+# The sign-off configuration names the seven-layer platform, so it comes first.
+step "reduced seven-layer technology" make tech
+
 # SOURCES AND BENCH
-step "signoff lock, design, bench, mutants" signoff_verdict build/ci/signoff-function --only lock,design,bench,mutants
-step "four-state reset check" make fourstate
-step "four-state check fails on its bad case" make fourstate-bad
+step "signoff lock, design, bench, coverage, mutants" signoff_verdict build/ci/signoff-function -j 8 --only lock,design,bench,coverage,mutants
+step "four-state reset check and its bad case" make fourstate
 
 # FLOW THROUGH GLOBAL PLACEMENT
-step "flow through global placement" make ci-place
-step "floorplan and scan targets" make check-floorplan
-step "floorplan check fails on its bad cases" make check-floorplan-bad
-step "signoff early on the placed database" signoff_verdict build/ci/signoff-early --early build/flow/ci/3_place.odb
+# flow-ci synthesizes, places, stitches the chains and reads the tools' own
+# reports (unconstrained endpoints, unmatched constraints, macros, supplies),
+# then holds the result to the floorplan and scan targets.
+step "flow through global placement with its checks" make flow-ci THREADS=8
+step "floorplan check fails on its bad cases" make check-floorplan-cases THREADS=8
+step "signoff early on the placed database" signoff_verdict build/ci/signoff-early -j 8 --early build/flow/3_2_scan_stitch.odb
 
 echo
 if [ $failed -gt 0 ]; then
