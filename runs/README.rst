@@ -1,0 +1,82 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at SS with 5% OCV and the locked
+uncertainties, from the flow's own reports (placement parasitics, ideal clocks before the
+tree). Hold before the tree is with ideal clocks too. Overflow is from the global router. No
+run has reached detailed routing, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 12 10 10 9 9 8 12
+
+   * - run
+     - design and change
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells, area
+   * - S1
+     - first RTL, depth 4
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 64,371, 20,681 um2
+   * - P1
+     - S1, routability-driven global placement
+     - global placement
+     - -1,508
+     - -916,000
+     -
+     -
+     -
+     - 65,329
+   * - P2
+     - S1, without routability mode, repaired
+     - detailed placement
+     - -156
+     - -594
+     - -7.5
+     -
+     -
+     - 65,329, 22,131 um2
+   * - P3
+     - RTL of 08:10 (two adders a lane, payload select in S2), depth 4
+     - detailed placement
+     - +0.11
+     - 0
+     - -4.8
+     - 709 (probe)
+     -
+     - 66,506, 22,350 um2
+   * - P4
+     - ``INGRESS_DEPTH`` 2 (commit be03372)
+     - detailed placement
+     - +8.6
+     - 0
+     - +2.9
+     -
+     -
+     - 64,393, 21,919 um2
+   * - C1
+     - P4, clock trees, repair at SS and FF
+     - clock tree
+     - +1.3
+     - 0
+     - +10.7
+     -
+     -
+     - 72,425, 22,654 um2
+
+Records:
+
+- `placement.rst <placement.rst>`_: P1 to P4, the path from -1.5 ns to a met placement
+- `power_grid.rst <power_grid.rst>`_: the bump-fed grid, from 6.3% to 2.5% of drop
+- `clock_tree.rst <clock_tree.rst>`_: C1 and the global-route probe
+- `verification.rst <verification.rst>`_: the bench, coverage, mutants and the protocol models

@@ -1,0 +1,33 @@
+Clock tree and routing runs
+===========================
+
+C1, clock trees on P4
+---------------------
+
+The trees for ``clk`` and ``cfg_clk`` were built from the south, with the macros hung on the
+register tree. After the tree the SDC was read again with the tree built, and timing was
+repaired at SS for setup and at FF for hold::
+
+    [INFO RSZ-0046] Found 3965 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6869 hold buffers.
+    worst slack max 1.29
+    worst slack min 10.74
+    port skew clk: 2525 of 8905 registers on port paths, worst -62.7 ps from the mean 408.1 ps
+    at u_accumulate.g_completion[4].entry[37]$_DFFE_PP_/CLK (window 58.8 ps)
+
+Setup holds at +1.3 ps and hold at +10.7 ps, but two things are not acceptable yet:
+
+- 6,869 hold buffers (cells rise from 64,393 to 72,425), most of them on scan inputs (the
+  worst endpoint was ``u_ingress.g_entry[3].payload[314]/SI``, -80 ps). The chains are
+  stitched by location without regard to the tree, so neighbours in a chain sit on leaves
+  with different arrival times.
+- One completion register lies 62.7 ps before the mean arrival of the port registers,
+  outside the 58.8 ps window.
+
+Global-route probe on P3
+------------------------
+
+With ten rip-up rounds the global router left 709 overflows (441 on M6, 145 on M4), 528 of
+the 620 congested boxes over the two macro columns. That is where the lane addends and the
+drain response cross the columns on M6 beside the straps. A route of 50 rounds was stopped
+after 26. Detailed routing has not been started.

@@ -28,7 +28,7 @@ run exists yet (see Status).
 | drain port delay | 530 ps | met after placement (+48.5 ps) | P3 |
 | register port delay | 2.5 ns | met after placement (over 1.9 ns of slack) | P3 |
 | updates a cycle, random lines and lines in sequence | at least 0.99 | 0.9988 | bench `test=workload`, be03372 |
-| updates a cycle with one drain per eight updates | at least 0.92 at depths 2 to 6 | 0.9838 (depth 2) to 0.9985 (depth 6) | bench, `make depths`, a811d1a |
+| updates a cycle with one drain per eight updates | at least 0.92 at depths 2 to 6 | 0.9838 (depth 2) to 0.9985 (depth 6) | bench, `make depths`, be03372 |
 | update-to-completion latency without contention | at most 10 cycles | 7 cycles | bench `test=latency`, be03372 |
 | cells | about 48,000 | 63,956 at depth 2 (33% over, see the plan's Size section) | S3 |
 | utilization at the floorplan, 2:3 outline | 48% | 48.2%, core 170.64 x 254.88 um | P4 |
