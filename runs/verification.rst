@@ -65,6 +65,14 @@ cycles. The depth sweep (``make depths``, the bench built by Verilator at each d
      - 100.00
      - 99.85
 
+The nine directed tests that the protocol models produced (D1 to D9 in the models note) now
+run inside the backpressure, datapath and drain runs, some from lines that already hold
+updates, since a test from empty lines could not see a drain that ignored an update in flight.
+Each new check was seen to fail on a copy of the RTL or bench with the fault it aims at. With
+them the bench still gives 100% of lines, 98.2% of branches (the four arms left are reachable
+only with ``scan_en`` high) and 30 of 30 and 20 of 20 mutants, and its twelve runs simulate in
+2.6 s.
+
 Protocol models
 ---------------
 

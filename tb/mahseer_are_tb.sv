@@ -224,6 +224,32 @@ module mahseer_are_tb;
   logic   previous_rsp_hold = 1'b0;
   logic [543:0] previous_rsp = '0;
   drain_t answered;
+  longint update_accept_edge [int];  // by tag, until the completion is offered
+  longint ready_low_edge = 0;
+  int     bound_expired [$];
+
+  // Outcomes of a directed trace, kept for the checks at its end.
+  typedef struct packed {
+    logic [7:0]  line;
+    logic [22:0] tag;
+    longint      taken;
+  } kept_update_t;
+
+  typedef struct packed {
+    logic [7:0] line;
+    logic       clear;
+    logic [6:0] id;
+    longint     taken;
+  } kept_drain_t;
+
+  bit           outcome_keep = 1'b0;
+  kept_update_t kept_updates [$];
+  kept_drain_t  kept_drains [$];
+  int           kept_cpl_count [int];   // by tag
+  longint       kept_cpl_edge [int];
+  int           kept_rsp_count [int];   // by id
+  bit           kept_rsp_complete [int];
+  longint       kept_rsp_edge [int];
 
   always @(posedge clk) begin
     cycle++;
@@ -240,6 +266,7 @@ module mahseer_are_tb;
       previous_rsp_hold = 1'b0;
       latency_armed = 1'b0;
       drain_armed = 1'b0;
+      update_accept_edge.delete();
     end else begin
       if (release_edges < 1000) release_edges++;
       if (rx_upd_ready) update_ready_seen = 1'b1;
@@ -273,7 +300,8 @@ module mahseer_are_tb;
           bench_fail($sformatf("completion offered %0d cycles after its update, above 10",
                                cycle - latency_start));
       end
-      if (drain_armed && (!rx_cpl_ready || !drn_rsp_ready || (drn_req_valid && drn_req_ready)))
+      // A younger drain waits behind the armed one, so it does not end the measurement.
+      if (drain_armed && (!rx_cpl_ready || !drn_rsp_ready))
         drain_armed = 1'b0;
       if (drain_armed && drn_rsp_valid) begin
         drain_armed = 1'b0;
@@ -325,6 +353,36 @@ module mahseer_are_tb;
         check_model(model.drain_response(drn_rsp_data, drn_rsp_scale, drn_rsp_count, drn_rsp_id,
                                          drn_rsp_complete, answered));
         responses_taken++;
+      end
+
+      // completion bound with both readys high
+      if (!rx_cpl_ready || !drn_rsp_ready) ready_low_edge = cycle;
+      if (rx_upd_valid && rx_upd_ready) update_accept_edge[int'(rx_upd_tag)] = cycle;
+      if (rx_cpl_valid) update_accept_edge.delete(int'(rx_cpl_tag));
+      bound_expired.delete();
+      foreach (update_accept_edge[tag]) begin
+        if (ready_low_edge >= update_accept_edge[tag]) bound_expired.push_back(tag);
+        else if (cycle - update_accept_edge[tag] > 64)
+          bench_fail($sformatf("completion of tag %h not offered within 64 cycles with both readys high",
+                               23'(tag)));
+      end
+      foreach (bound_expired[i]) update_accept_edge.delete(bound_expired[i]);
+
+      if (outcome_keep) begin
+        if (rx_upd_valid && rx_upd_ready)
+          kept_updates.push_back('{line: rx_upd_line, tag: rx_upd_tag, taken: cycle});
+        if (drn_req_valid && drn_req_ready)
+          kept_drains.push_back('{line: drn_req_line, clear: drn_req_clear, id: drn_req_id,
+                                  taken: cycle});
+        if (rx_cpl_valid && rx_cpl_ready) begin
+          kept_cpl_count[int'(rx_cpl_tag)] = int'(rx_cpl_count);
+          kept_cpl_edge[int'(rx_cpl_tag)] = cycle;
+        end
+        if (drn_rsp_valid && drn_rsp_ready) begin
+          kept_rsp_count[int'(drn_rsp_id)] = int'(drn_rsp_count);
+          kept_rsp_complete[int'(drn_rsp_id)] = drn_rsp_complete;
+          kept_rsp_edge[int'(drn_rsp_id)] = cycle;
+        end
       end
     end
   end
@@ -770,6 +828,129 @@ module mahseer_are_tb;
     @(negedge clk);
     update_queue.push_back(update);
     drain_queue.push_back(drain);
+  endtask
+
+  // DIRECTED TRACES
+
+  // A trace gives its beats by cycle, cycle 0 being the cycle after trace_begin returns. Each
+  // queue keeps its own spacing, so a beat that a low ready holds back delays the later beats
+  // of its kind by as much.
+  longint trace_origin = 0;
+  int     trace_update_last = -1;
+  int     trace_drain_last = -1;
+  int     trace_preload = 0;
+
+  task automatic empty_trace_lines();
+    drain_queue.push_back(make_drain(8'h00, 1'b1, 0, 0));
+    drain_queue.push_back(make_drain(8'h01, 1'b1, 0, 0));
+    drain_queue.push_back(make_drain(8'h04, 1'b1, 0, 0));
+    wait_quiet();
+  endtask
+
+  // Preloaded updates make the lines live, so that a drain that reads a line too early
+  // returns a count that no order of the updates explains.
+  task automatic trace_begin(int preload = 0);
+    stream_stop();
+    update_late = 1'b0;
+    readys_high();
+    wait_quiet();
+    empty_trace_lines();
+    for (int i = 0; i < preload; i++) begin
+      update_queue.push_back(typical_beat(8'h00, 10));
+      update_queue.push_back(typical_beat(8'h01, 10));
+      update_queue.push_back(typical_beat(8'h04, 10));
+    end
+    wait_quiet();
+    trace_preload = preload;
+    plan_sync();
+    kept_updates.delete();
+    kept_drains.delete();
+    kept_cpl_count.delete();
+    kept_cpl_edge.delete();
+    kept_rsp_count.delete();
+    kept_rsp_complete.delete();
+    kept_rsp_edge.delete();
+    outcome_keep = 1'b1;
+    trace_update_last = -1;
+    trace_drain_last = -1;
+    trace_origin = cycle + 1;
+  endtask
+
+  // Values are picked to rescale the block or not at random, so that forwarded operands
+  // carry both kinds of result.
+  task automatic trace_update(int at, logic [7:0] line);
+    beat_t beat;
+    bit hit;
+    bit want;
+    want = shadow[line].live && $urandom_range(1, 0) == 1;
+    plan_choose(line, want, 1'($urandom_range(3, 0) == 0), at - trace_update_last - 1, beat, hit);
+    plan_push(beat);
+    trace_update_last = at;
+  endtask
+
+  task automatic trace_drain(int at, logic [7:0] line, logic clear, int min_count);
+    drain_queue.push_back(make_drain(line, clear, min_count, at - trace_drain_last - 1));
+    trace_drain_last = at;
+  endtask
+
+  // Returns at the falling edge before trace cycle at, so that ready modes set then hold
+  // from that cycle.
+  task automatic before_cycle(int at);
+    while (cycle + 1 < trace_origin + longint'(at)) @(negedge clk);
+  endtask
+
+  task automatic trace_end();
+    readys_high();
+    wait_quiet();
+    outcome_keep = 1'b0;
+    empty_trace_lines();
+  endtask
+
+  function automatic int trace_cycle(longint taken);
+    return int'(taken - trace_origin - 1);
+  endfunction
+
+  // Completion counts of a line around one clearing drain that returned split updates: the
+  // first split updates count on from the preload, and the later ones from 1 in the new block.
+  task automatic check_split(string name, logic [7:0] line, int split);
+    int index;
+    int expected;
+    logic [22:0] tag;
+    index = trace_preload;
+    foreach (kept_updates[i]) begin
+      if (kept_updates[i].line == line) begin
+        index++;
+        tag = kept_updates[i].tag;
+        expected = (split == 0 || index <= split) ? index : index - split;
+        if (!kept_cpl_count.exists(int'(tag)))
+          bench_fail($sformatf("%0s: update %0d of line %0d has no completion", name, index, line));
+        else if (kept_cpl_count[int'(tag)] != expected)
+          bench_fail($sformatf("%0s: update %0d of line %0d completes with count %0d, expected %0d after a clearing drain of %0d",
+                               name, index, line, kept_cpl_count[int'(tag)], expected, split));
+      end
+    end
+  endtask
+
+  // updates of the line that a complete clearing drain took away, else 0
+  function automatic int drain_split(kept_drain_t drain);
+    if (!drain.clear || !kept_rsp_complete.exists(int'(drain.id))) return 0;
+    return kept_rsp_complete[int'(drain.id)] ? kept_rsp_count[int'(drain.id)] : 0;
+  endfunction
+
+  task automatic check_answered(string name, string when);
+    foreach (kept_drains[i]) begin
+      if (!kept_rsp_count.exists(int'(kept_drains[i].id)))
+        bench_fail($sformatf("%0s: drain of line %0d from cycle %0d not answered %0s", name,
+                             kept_drains[i].line, trace_cycle(kept_drains[i].taken), when));
+    end
+  endtask
+
+  task automatic check_completed(string name, string when);
+    foreach (kept_updates[i]) begin
+      if (!kept_cpl_count.exists(int'(kept_updates[i].tag)))
+        bench_fail($sformatf("%0s: update of line %0d from cycle %0d not completed %0s", name,
+                             kept_updates[i].line, trace_cycle(kept_updates[i].taken), when));
+    end
   endtask
 
   // REGISTER PORT
@@ -1305,7 +1486,20 @@ module mahseer_are_tb;
     wait_quiet(20000);
   endtask
 
+  // D2 gap-3 forwarding past R5
+  task automatic forward_past_other_line(int preload);
+    trace_begin(preload);
+    trace_update(0, 8'h00);
+    trace_drain(0, 8'h00, 1'b0, 0);
+    trace_update(1, 8'h01);
+    trace_update(2, 8'h00);
+    trace_update(3, 8'h00);
+    trace_update(4, 8'h01);
+    trace_end();
+  endtask
+
   task automatic test_datapath();
+    for (int i = 0; i < 4; i++) forward_past_other_line(i % 2);
     test_every_value();
     for (int gap = 1; gap <= 6; gap++) begin
       gap_sequence(gap, 1'b0, 1'b0, 18, 8'(gap * 4 + 1));
@@ -1357,10 +1551,127 @@ module mahseer_are_tb;
 
   // TEST: BACKPRESSURE
 
+  // D1 drain passes a held update
+  task automatic drain_passes_held_update(int preload);
+    string name;
+    int split;
+    name = "drain past a held update";
+    trace_begin(preload);
+    trace_update(0, 8'h00);
+    for (int t = 1; t <= 8; t++) trace_update(t, 8'h01);
+    trace_update(9, 8'h00);
+    trace_drain(10, 8'h00, 1'b1, 1);
+    cpl_ready_mode = READY_LOW;
+    before_cycle(31);
+    check_answered(name, "while completions were held");
+    readys_high();
+    trace_end();
+    split = drain_split(kept_drains[0]);
+    check_split(name, 8'h00, split);
+    check_split(name, 8'h01, 0);
+    $display("%0s: response count %0d at cycle %0d", name, kept_rsp_count[int'(kept_drains[0].id)],
+             trace_cycle(kept_rsp_edge[int'(kept_drains[0].id)]));
+  endtask
+
+  // D8 updates pass held responses
+  task automatic updates_pass_held_responses(int preload);
+    string name;
+    name = "updates past held responses";
+    trace_begin(preload);
+    trace_drain(0, 8'h00, 1'b0, 0);
+    trace_update(2, 8'h00);
+    trace_drain(2, 8'h01, 1'b0, 0);
+    trace_update(4, 8'h01);
+    trace_drain(4, 8'h04, 1'b0, 0);
+    trace_update(5, 8'h04);
+    trace_update(6, 8'h04);
+    trace_drain(6, 8'h00, 1'b0, 0);
+    trace_update(7, 8'h00);
+    trace_update(10, 8'h00);
+    cpl_ready_mode = READY_LOW;
+    rsp_ready_mode = READY_LOW;
+    before_cycle(8);
+    cpl_ready_mode = READY_HIGH;
+    before_cycle(80);
+    if (kept_updates.size() != 6 || kept_drains.size() != 4)
+      bench_fail($sformatf("%0s: %0d updates and %0d drains taken, not 6 and 4", name,
+                           kept_updates.size(), kept_drains.size()));
+    check_completed(name, "while responses were held");
+    trace_end();
+    for (int line = 0; line < 5; line += 4) check_split(name, 8'(line), 0);
+  endtask
+
+  // D9 drains past waiting updates
+  task automatic drains_past_waiting_updates(int preload);
+    string name;
+    longint taken;
+    int held;
+    name = "drains past waiting updates";
+
+    // the block's own sizes: nine completions held and the ingress buffer full
+    trace_begin(preload);
+    for (int t = 0; t < 24; t++) trace_update(t, 8'(4 * (t % 2)));
+    cpl_ready_mode = READY_LOW;
+    taken = -1;
+    while (rx_upd_ready || updates_taken != taken) begin
+      taken = updates_taken;
+      clocks(4);
+      if (cycle - trace_origin > 200) bench_fail($sformatf("%0s: rx_upd_ready still high", name));
+    end
+    taken = updates_taken;
+    held = kept_updates.size();
+    @(negedge clk);
+    drain_queue.push_back(make_drain(8'h00, 1'b1, 1, 0));
+    drain_queue.push_back(make_drain(8'h04, 1'b0, 0, 0));
+    drain_queue.push_back(make_drain(8'h04, 1'b1, 2, 3));
+    clocks(60);
+    check_answered(name, "while the updates waited");
+    if (updates_taken != taken) bench_fail($sformatf("%0s: updates taken while completions were held", name));
+    readys_high();
+    wait_quiet();
+    outcome_keep = 1'b0;
+    $display("%0s: %0d updates held, responses %0d %0d %0d", name, held,
+             kept_rsp_count[int'(kept_drains[0].id)], kept_rsp_count[int'(kept_drains[1].id)],
+             kept_rsp_count[int'(kept_drains[2].id)]);
+    check_split(name, 8'h00, drain_split(kept_drains[0]));
+    check_split(name, 8'h04, drain_split(kept_drains[2]));
+    empty_trace_lines();
+
+    // the same case as the model has it with three completion entries
+    trace_begin(preload);
+    trace_update(0, 8'h00);
+    trace_drain(0, 8'h00, 1'b0, 0);
+    trace_update(1, 8'h04);
+    trace_update(2, 8'h01);
+    trace_update(4, 8'h01);
+    trace_update(6, 8'h04);
+    trace_update(8, 8'h00);
+    trace_drain(8, 8'h00, 1'b0, 0);
+    trace_update(10, 8'h01);
+    trace_update(12, 8'h01);
+    trace_update(14, 8'h00);
+    cpl_ready_mode = READY_LOW;
+    rsp_ready_mode = READY_LOW;
+    for (int t = 8; t <= 13; t++) begin
+      before_cycle(t);
+      cpl_ready_mode = (t % 2 == 0 && t <= 12) ? READY_HIGH : READY_LOW;
+      if (t == 9) rsp_ready_mode = READY_HIGH;
+    end
+    before_cycle(60);
+    check_answered(name, "while completions were held");
+    trace_end();
+  endtask
+
   task automatic test_backpressure();
     longint start_taken;
     longint start_responses;
     longint start_completions;
+    for (int preload = 0; preload < 2; preload++) begin
+      drain_passes_held_update(preload);
+      updates_pass_held_responses(preload);
+      drains_past_waiting_updates(preload);
+    end
+
     // both readys high under heavy traffic
     stream_mode = STREAM_MIXED;
     for (int i = 0; i < 6; i++) hot_lines[i] = 8'($urandom_range(255, 0));
@@ -1475,9 +1786,111 @@ module mahseer_are_tb;
     wait_quiet();
   endtask
 
+  // D3 clear behind update in flight
+  task automatic clear_behind_update(int preload);
+    trace_begin(preload);
+    trace_drain(0, 8'h04, 1'b0, 0);
+    trace_update(1, 8'h00);
+    trace_update(2, 8'h01);
+    trace_drain(2, 8'h00, 1'b1, 0);
+    trace_update(3, 8'h00);
+    trace_end();
+    check_split("clear behind an update", 8'h00, drain_split(kept_drains[1]));
+  endtask
+
+  // D4 update right after clear
+  task automatic update_after_clear(int preload);
+    trace_begin(preload);
+    trace_update(0, 8'h00);
+    trace_drain(0, 8'h00, 1'b1, 0);
+    for (int t = 1; t <= 3; t++) trace_update(t, 8'h00);
+    trace_drain(7, 8'h00, 1'b0, 0);
+    trace_update(8, 8'h00);
+    trace_update(9, 8'h00);
+    trace_end();
+    check_split("update after a clear", 8'h00, drain_split(kept_drains[0]));
+  endtask
+
+  // The monitor holds the waits of these traces to the 64-cycle completion bound and the
+  // 48-cycle bound of a lone drain.
+
+  // D5 longest update wait
+  task automatic longest_update_wait(int preload);
+    trace_begin(preload);
+    trace_update(0, 8'h00);
+    trace_drain(0, 8'h00, 1'b0, 0);
+    for (int t = 1; t <= 3; t++) trace_update(t, 8'h00);
+    trace_drain(7, 8'h01, 1'b0, 0);
+    trace_update(8, 8'h00);
+    trace_update(9, 8'h04);
+    trace_drain(9, 8'h04, 1'b0, 0);
+    trace_update(10, 8'h00);
+    trace_update(11, 8'h00);
+    trace_update(16, 8'h00);
+    trace_end();
+    $display("longest update wait: update of cycle 10 completes at cycle %0d",
+             trace_cycle(kept_cpl_edge[int'(kept_updates[6].tag)]));
+  endtask
+
+  // D6 longest drain wait
+  task automatic longest_drain_wait(int preload);
+    trace_begin(preload);
+    trace_update(0, 8'h00);
+    trace_drain(0, 8'h00, 1'b0, 0);
+    trace_update(1, 8'h00);
+    trace_update(2, 8'h04);
+    trace_update(3, 8'h04);
+    trace_drain(7, 8'h01, 1'b0, 0);
+    trace_update(8, 8'h00);
+    trace_update(9, 8'h00);
+    trace_drain(9, 8'h01, 1'b0, 0);
+    trace_update(10, 8'h00);
+    trace_update(11, 8'h00);
+    trace_drain(11, 8'h01, 1'b0, 0);
+    trace_update(12, 8'h04);
+    trace_update(13, 8'h00);
+    trace_drain(13, 8'h00, 1'b0, 0);
+    trace_update(14, 8'h04);
+    trace_update(19, 8'h00);
+    trace_update(20, 8'h00);
+    trace_end();
+    $display("longest drain wait: drain of cycle 13 answered at cycle %0d",
+             trace_cycle(kept_rsp_edge[int'(kept_drains[4].id)]));
+  endtask
+
+  // D7 drain in a bank stream
+  task automatic drain_in_bank_stream(int preload);
+    int tail_cycle [10];
+    logic [7:0] tail_line [10];
+    tail_cycle = '{9, 10, 11, 12, 13, 14, 15, 17, 18, 19};
+    tail_line = '{8'h00, 8'h00, 8'h01, 8'h00, 8'h04, 8'h04, 8'h00, 8'h04, 8'h00, 8'h00};
+    trace_begin(preload);
+    trace_update(0, 8'h00);
+    trace_drain(0, 8'h00, 1'b0, 0);
+    trace_update(1, 8'h04);
+    trace_update(2, 8'h01);
+    trace_update(3, 8'h01);
+    trace_update(5, 8'h04);
+    trace_update(7, 8'h01);
+    trace_update(8, 8'h04);
+    trace_drain(8, 8'h04, 1'b0, 0);
+    foreach (tail_cycle[i]) trace_update(tail_cycle[i], tail_line[i]);
+    trace_end();
+    $display("drain in a bank stream: drain of cycle 8 answered at cycle %0d",
+             trace_cycle(kept_rsp_edge[int'(kept_drains[1].id)]));
+  endtask
+
   task automatic test_drain();
     logic [7:0] other;
     longint other_taken;
+    for (int preload = 0; preload < 3; preload++) begin
+      clear_behind_update(preload);
+      update_after_clear(preload);
+      longest_update_wait(preload);
+      longest_drain_wait(preload);
+      drain_in_bank_stream(preload);
+    end
+
     // clear then updates at gaps 1 and 2, and races at every offset
     for (int offset = -6; offset <= 8; offset++) begin
       drain_race(8'd9, offset, 1, 1'b1, 1);
