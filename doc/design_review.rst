@@ -38,7 +38,7 @@ covers it. A run name such as ``test=workload`` is a run of the testbench.
      - R4 holds the result in its write cycle c + 4 and R5 the written line in c + 5. Gaps 2
        and 3 take R4 at the end of c + 4, gap 4 takes R5 at the end of c + 5.
      - pipeline model (each update reads the value left by the one before it);
-       ``test=sameline`` (gaps 1 to 6)
+       ``test=datapath`` (gaps 1 to 6, and the gap-3 trace of the pipeline model)
    * - R4
      - A stall at gap 4 costs one cycle in six on lines 0 to 4 in rotation.
      - high
@@ -51,7 +51,7 @@ covers it. A run name such as ``test=workload`` is a run of the testbench.
      - In each bank only the oldest candidate may issue, and a drain waits at most four cycles
        for the updates of its line in flight.
      - pipeline model (bounded wait); ``test=drain`` (stream with a drain and another line of
-       the same bank)
+       each bank, completion within 64 cycles)
    * - R6
      - A clear followed by an update one cycle later adds onto the drained contents.
      - medium
@@ -64,33 +64,34 @@ covers it. A run name such as ``test=workload`` is a run of the testbench.
      - high
      - The ``clk`` side of the handshake is reset from ``cfg_rst_n`` through its own
        synchronizer. A request during a core reset waits unacknowledged.
-     - ``test=resets`` (``rst_n`` in each cycle of a register access)
+     - ``test=reset_core`` (``rst_n`` in each cycle of a register access)
    * - R8
      - At the first edge of ``rst_n`` a beat is accepted into logic that is already in reset.
      - high
      - The ready outputs fall first, and the logic behind them leaves reset one cycle after them.
-     - ``test=resets`` (``rst_n`` in each cycle of streaming traffic, and an access in the first
-       cycle after each reset)
+     - ``test=reset_core`` and ``test=reset_both`` (``rst_n`` in each cycle of streaming
+       traffic, and an access in the first cycle after each reset)
    * - R9
      - Straps every 10 um per rail drop about 18 mV from 50 um bumps, and the M7 pitch is frozen
        at RTL freeze.
      - medium
      - The grid is derived with the bus track budget before RTL freeze (see S2).
-     - grid derivation in the plan; ``signoff`` ir with the bump feed points; congestion at
-       global route
+     - grid derivation in the plan; congestion at global route (no overflow at depth 4 after
+       12 extra rounds); ``signoff`` ir with the bump feed points, not yet run
    * - R10
      - With ``cfg_addr`` and ``cfg_wdata`` read in the ``clk`` domain, the 2.5 ns input delay
        counts inside the 1.176 ns crossing bound.
      - medium
      - The address, data and write bit are captured in ``cfg_clk`` flops with ``cfg_req``, and
        ``cfg_rdata`` leaves a ``cfg_clk`` register, so every crossing is flop to flop.
-     - ``signoff run --early`` and full timing; crossings
+     - ``signoff run --early`` (passes in CI); full timing and crossings, not yet run
    * - R11
      - A 64x28 turned by 90 degrees puts its 65 M4 pins on a horizontal edge at 0.048 um pitch,
        and adjacent V4 cuts come 0.024 um apart.
      - medium
      - The 64x28 macros sit at the column ends in their column's orientation.
-     - floorplan check (macro orientation); detailed route with no pin access error
+     - floorplan check (macro orientation, with a bad case that turns a 64x28); pin access
+       found for every macro pin when detailed routing started at depth 4
    * - S1
      - The reset synchronizer's output falls asynchronously and reaches the acknowledge flop
        before a ``clk`` edge and the request flop after it, so the live core sees a new access
@@ -98,7 +99,8 @@ covers it. A run name such as ``test=workload`` is a run of the testbench.
      - high
      - Two plain flops follow each reset synchronizer, so assertion is also taken on a clock
        edge, and the minimum reset lengths allow for them.
-     - ``test=resets``; crossings (reset scheme); the plan's reset structure
+     - ``test=reset_core``, ``test=reset_cfg``, ``test=reset_both``; crossings (reset scheme,
+       not yet run on a final netlist)
    * - S2
      - A 16 um bump pad over interleaved M7 straps of both rails would short them, since
        nothing above M7 can pick one rail. Fed only at the north and south edges, the farthest
@@ -106,13 +108,14 @@ covers it. A run name such as ``test=workload`` is a run of the testbench.
      - high
      - Each rail's M7 straps are grouped under its own bump columns, and a solid single-rail
        16 um M7 pad is drawn at every bump site. The pads are the feed points.
-     - grid derivation in the plan; ``signoff`` ir and grid with the pads as sources
+     - grid derivation in the plan; drop at placement 15.4 mV and 10.7 mV; ``signoff`` ir and
+       grid with the pads as sources, not yet run on a routed layout
    * - S3
      - With only ``INGRESS_DEPTH`` entries, depth 2 on lines in sequence runs at four updates in
        five cycles, and depth 4 on random lines at about 0.98.
      - high
      - The buffer has ``INGRESS_DEPTH`` + 4 entries, so at least five are in view at every depth.
-     - cycle-count model at depths 2 to 6; depth sweep of the RTL; ``test=workload``
+     - cycle-count model at depths 2 to 6; ``make depths`` on the RTL; ``test=workload``
    * - S4
      - A drain waiting for a full response buffer blocks younger updates to its line, which fill
        the ingress buffer and stop all updates. An update waiting for a completion entry blocks
@@ -120,4 +123,5 @@ covers it. A run name such as ``test=workload`` is a run of the testbench.
      - high
      - An entry takes part in issue, and can block others, only while its output has a free
        entry for it.
-     - message model (stalled outputs, deadlock); ``test=backpressure``
+     - message model (stalled outputs, deadlock); ``test=backpressure`` (the models' traces of
+       a drain passing a held update and of each output held low)
