@@ -31,3 +31,15 @@ With ten rip-up rounds the global router left 709 overflows (441 on M6, 145 on M
 the 620 congested boxes over the two macro columns. That is where the lane addends and the
 drain response cross the columns on M6 beside the straps. A route of 50 rounds was stopped
 after 26. Detailed routing has not been started.
+
+Scan shift on C1
+----------------
+
+The netlist of C1 (written without taps and fill) was simulated with
+``scripts/scan_shift/scan_shift.tcl`` against the chain order of the stitch stage::
+
+    chain 7: 1122 flops, 0 mismatches
+    SCAN SHIFT PASS: 9122 bits compared over 8 chains
+
+So the eight chains, the inverting scan flops and the lockup latch of chain 7 shift as
+stitched, after the tree and the hold buffers.
