@@ -1,9 +1,13 @@
-.PHONY: ci signoff signoff-run handoff
+.PHONY: ci flow-ci-cases signoff signoff-run handoff
 
 # CONTINUOUS INTEGRATION
 # The CI steps live in scripts/ci.sh, which runs them all and prints the count.
 ci:
 	scripts/ci.sh
+
+# The CI flow's verdict must fail on each planted fault of its reports.
+flow-ci-cases:
+	sh tests/cases/ci_verdict/run.sh $(BUILD)
 
 # FULL SIGN-OFF
 # From a clean checkout: the flow to GDS, the views, the sign-off command and

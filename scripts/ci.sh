@@ -48,6 +48,7 @@ step "four-state reset check and its bad case" make fourstate
 # reports (unconstrained endpoints, unmatched constraints, macros, supplies),
 # then holds the result to the floorplan and scan targets.
 step "flow through global placement with its checks" make flow-ci THREADS=8
+step "flow verdict fails on its planted faults" make flow-ci-cases
 step "floorplan check fails on its bad cases" make check-floorplan-cases THREADS=8
 step "signoff early on the placed database" signoff_verdict build/ci/signoff-early -j 8 --early build/flow/3_2_scan_stitch.odb
 
