@@ -8,8 +8,6 @@ if {![grt::have_routes]} {
 # The router takes the session's thread count, which the make fragment pins.
 set drc_report $flow_build/reports/detail_route_drc.rpt
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -output_drc $drc_report \
   -output_maze $flow_build/reports/detail_route_maze.log \
   -drc_report_iter_step 5 \
@@ -21,8 +19,6 @@ detailed_route \
 if {[check_antennas -report_file $flow_build/reports/detail_route_antennas.rpt] > 0} {
   repair_antennas -jumper_only
   detailed_route \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
     -output_drc $drc_report \
     -verbose 1
   check_antennas -report_file $flow_build/reports/detail_route_antennas.rpt

@@ -10,8 +10,8 @@ set spef [file rootname $::env(STAGE_INPUT)].spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "routed: setup %.1f ps, hold %.1f ps" $setup $hold]
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -47,8 +47,6 @@ if {$setup < 0 || $hold < 0} {
   puts "ECO: [dict size $touched] nets to route again"
   global_route -end_incremental
   detailed_route \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
     -output_drc $flow_build/reports/eco_drc.rpt \
     -verbose 1
   write_db $::env(STAGE_OUTPUT)
@@ -58,7 +56,7 @@ if {$setup < 0 || $hold < 0} {
   write_spef [file rootname $::env(STAGE_OUTPUT)].spef
   read_spef -corner slow [file rootname $::env(STAGE_OUTPUT)].spef
   read_spef -corner fast [file rootname $::env(STAGE_OUTPUT)].spef
-  puts [format "after the ECO: setup %.1f ps, hold %.1f ps" [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+  puts [format "after the ECO: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 } else {
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
   file copy -force $spef [file rootname $::env(STAGE_OUTPUT)].spef

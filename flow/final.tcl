@@ -14,7 +14,13 @@ global_connect
 # All three are written before extraction, which drops the router's patches.
 write_db $::env(STAGE_OUTPUT)
 write_def $final/final.def
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $final/final.v
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $final/final.v
 
 # PARASITICS
 # The reduced rules have one corner, so each corner's file holds the same

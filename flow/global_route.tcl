@@ -6,17 +6,18 @@ set setup_limit -25.0
 set hold_limit -5.0
 
 # LAYERS
-# Signals and clocks route on M2 to M7. With the platform's flat 0.25, the
-# first route of the placed design overflowed mostly vertically in the
-# centre strip and horizontally over column A, where only M6 crosses the
-# macros. The straps already block about a fifth of M6 and M7, so those two
-# keep most of what is left; M2 keeps room for the cell pins.
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.15
+# Signals and clocks route on M2 to M7. The placed design overflowed
+# vertically in the centre strip (x = 99 to 129 um), where the 512-bit buses
+# run north to south: about 45,000 overflow at a flat 0.25 and 6,000 with the
+# vertical layers opened as below. The straps already block a third of M7
+# and much of M5, which the router sees, so those two take no further cut;
+# M2 keeps room for the cell pins.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.05
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.00
 set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.10
+set_global_routing_layer_adjustment M7 0.00
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 # ROUTE
@@ -61,8 +62,8 @@ report_design_area
 report_tns
 report_port_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "global route: setup %.1f ps, hold %.1f ps" $setup $hold]
 write_guides $flow_build/route.guide
 if {$setup < $setup_limit || $hold < $hold_limit} {

@@ -3,8 +3,8 @@ Runs
 
 Each row is a run that decided something. Timing is at SS with 5% OCV and the locked
 uncertainties, from the flow's own reports (placement parasitics, ideal clocks before the
-tree). Hold before the tree is with ideal clocks too. Overflow is from the global router. No
-run has reached detailed routing, so there is no DRC count yet.
+tree). Hold before the tree is with ideal clocks too. Overflow is from the global router, and
+the DRC count is the detailed router's own violation count.
 
 .. list-table::
    :header-rows: 1
@@ -74,9 +74,19 @@ run has reached detailed routing, so there is no DRC count yet.
      -
      - 72,425, 22,654 um2
 
+   * - R1
+     - P3 (depth 4), clock trees and routing
+     - detailed routing, round 8 of its first run
+     - 0.0 at global route
+     -
+     - 0.0 at global route
+     - 0
+     - 2,889
+     - 73,876
+
 Records:
 
 - `placement.rst <placement.rst>`_: P1 to P4, the path from -1.5 ns to a met placement
 - `power_grid.rst <power_grid.rst>`_: the bump-fed grid, from 6.3% to 2.5% of drop
-- `clock_tree.rst <clock_tree.rst>`_: C1 and the global-route probe
+- `clock_tree.rst <clock_tree.rst>`_: C1, the scan shift, the global-route probe and R1
 - `verification.rst <verification.rst>`_: the bench, coverage, mutants and the protocol models

@@ -43,3 +43,21 @@ The netlist of C1 (written without taps and fill) was simulated with
 
 So the eight chains, the inverting scan flops and the lockup latch of chain 7 shift as
 stitched, after the tree and the hold buffers.
+
+R1, routing at depth 4
+----------------------
+
+The clock trees and routing stages were first taken on P3, before the depth changed. With
+the layer adjustments opened on the vertical layers of the centre strip (M3 0.05, M5 and M7
+0), where the 512-bit buses run north to south, global routing finished with no overflow
+after 12 extra rounds, and timing at global route was met (setup -0.0 ps, hold 0.0 ps). The
+first detailed route was slow to converge::
+
+    [INFO DRT-0199]   Number of violations = 43716.
+    [INFO DRT-0199]   Number of violations = 18034.
+    [INFO DRT-0199]   Number of violations = 7436.
+    [INFO DRT-0199]   Number of violations = 2889.
+
+The 2,889 left after eight rounds are spacing and end-of-line faults spread over M2 to M5, the
+cut spacing of V3 and V4 among them. The route was still running when this state was
+recorded, so it has no final count, GDS or sign-off run yet. It must be repeated at depth 2.

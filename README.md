@@ -15,15 +15,15 @@ west band with the update pins, ingress buffer and lanes, column A (mirrored), t
 column B and the east band with the drain port.
 
 **The block is not signed off.** The design has been placed at full size and meets setup at SS
-with ideal clocks. Clock trees have been built, but no routed database, GDS or whole sign-off
-run exists yet (see Status).
+with ideal clocks, and its clock trees have been built. No finished routed database, GDS or
+whole sign-off run exists yet (see Status).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 850 MHz | placed, ideal clocks: worst slack +8.6 ps, TNS 0 | P4, this commit |
-| hold, 8 ps uncertainty | 0 ps | placed, ideal clocks: +2.9 ps; after the clock tree not yet judged | P4 |
+| hold, 8 ps uncertainty | 0 ps | placed, ideal clocks: +2.9 ps; after the tree, at FF: +10.7 ps | P4, C1 |
 | receive-layer input and output delay | 765 ps | met after placement (+75 ps inputs, +136 ps outputs at depth 4) | P3 |
 | drain port delay | 530 ps | met after placement (+48.5 ps) | P3 |
 | register port delay | 2.5 ns | met after placement (over 1.9 ns of slack) | P3 |
@@ -53,8 +53,11 @@ Closed:
   placement, the bump-fed power grid, scan swap and stitching, and placement, meeting setup.
 
 Open:
-- clock trees, routing, GDS, the hand-off views and a whole `signoff run` (the scripts exist;
-  see runs/ for how far they were taken);
+- routing, GDS, the hand-off views and a whole `signoff run`. The scripts exist. The clock
+  trees of the depth-2 placement meet setup and hold (run C1) but need 6,869 hold buffers and
+  leave one port register 62.7 ps from the mean against a 58.8 ps window. Routing was taken
+  only on the earlier depth-4 placement: global route without overflow, and detailed routing
+  down to 2,889 violations after eight rounds when this state was recorded (run R1);
 - RTL freeze, the frozen outline and the published M7 pitch and offset;
 - the cell count, 33% above the planned 48,000.
 
