@@ -42,7 +42,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # PORT REGISTER SKEW
 # Registers that an input reaches, or that reach an output, through logic
 # alone, against the mean slow-corner arrival of all registers of their clock.
-proc report_port_skew {} {
+proc port_registers {} {
   set block [ord::get_db_block]
   set skipped {clk cfg_clk scan_en test_mode rst_n cfg_rst_n}
   set registers [dict create]
@@ -72,17 +72,26 @@ proc report_port_skew {} {
       }
     }
   }
+  return $registers
+}
+
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [list [expr {$count ? $sum / $count : 0.0}] $count]
+}
+
+proc report_port_skew {} {
+  set registers [port_registers]
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set period [get_property $clock period]
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock_pins -clock $name] {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
+    lassign [mean_arrival $name] mean count
     if {$count == 0} continue
-    set mean [expr {$sum / $count}]
     set worst 0.0
     set worst_pin ""
     set ports 0

@@ -220,6 +220,93 @@ puts "moved $moved clock buffers to their loads"
 detailed_placement
 estimate_parasitics -placement
 
+# GATED BRANCH BALANCE
+# The builder hangs the small gates (34 and 48 registers) anywhere from 253
+# to 388 ps, so the registers spread from 335 to 468 ps at SS and hold
+# repair pays for the skew with thousands of buffers. A gate whose registers
+# arrive on average more than 12 ps before the mean of all registers gets
+# BUFx2 stages in front of its clock pin, about 18 ps each; one that arrives
+# more than 12 ps after it moves up the tree by one level. Four rounds.
+proc gate_of {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set net [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { break }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} { return $driver }
+  return ""
+}
+
+proc balance_gates {clock tolerance step} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    incr count
+    set gate [gate_of $pin]
+    if {$gate eq ""} continue
+    dict lappend groups [$gate getName] $arrival
+  }
+  set mean [expr {$sum / $count}]
+  set delayed 0
+  set raised 0
+  dict for {name arrivals} $groups {
+    set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    if {$offset < -$tolerance} {
+      lassign [$gate getLocation] x y
+      set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+      set stages [expr {max(1, int(round(-$offset / $step)))}]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set index [incr ::gate_buffers]
+        set buffer [odb::dbInst_create $block $master clkbuf_gate_$index]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clknet_gate_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        [$buffer findITerm Y] connect $net
+      }
+      incr delayed
+    } elseif {$offset > $tolerance} {
+      set net [$clock_pin getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+      set upper [[$driver findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $upper
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+      incr raised
+    }
+  }
+  puts [format "gate balance %s: mean %.1f ps, %d gates delayed, %d raised" $clock $mean $delayed $raised]
+  return [expr {$delayed + $raised}]
+}
+
+set ::gate_buffers 0
+for {set round 0} {$round < 4} {incr round} {
+  if {[balance_gates clk 12.0 18.0] == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set worst 0.0
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > $worst} {
@@ -229,6 +316,39 @@ foreach pin [all_registers -clock_pins] {
 }
 puts [format "worst clock-pin slew %.1f ps at %s" $worst $worst_pin]
 report_clock_skew -setup
+report_port_skew
+
+# PORT REGISTER WINDOW
+# The gated branches leave some port registers up to 63 ps before the mean
+# arrival, against a window of 58.8 ps. Each leaf net gets one buffer in
+# front of its port registers that lie more than the window less a 15 ps
+# guard before the mean, the guard being for the routed clock wires. Late
+# ones cannot be helped by a buffer and are only counted.
+set registers [port_registers]
+set guard 15.0
+set delayed 0
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set limit [expr {max(0.05 * [get_property $clock period], 30.0) - $guard}]
+  lassign [mean_arrival $name] mean count
+  set early [dict create]
+  set late 0
+  foreach pin [all_registers -clock_pins -clock $name] {
+    if {![dict exists $registers [get_full_name $pin]]} continue
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {$offset > $limit} { incr late }
+    if {$offset >= -$limit} continue
+    dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net pins} $early {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -buffer_name clkbuf_port_$delayed -net_name clknet_port_$delayed
+    incr delayed
+  }
+  puts [format "port window %s: %d leaf nets delayed, %d registers more than %.1f ps late" $name [dict size $early] $late $limit]
+}
+detailed_placement
+estimate_parasitics -placement
 report_port_skew
 
 # REPAIR

@@ -6,8 +6,12 @@ if {![grt::have_routes]} {
 
 # ROUTE
 # The router takes the session's thread count, which the make fragment pins.
+# It stops after 15 iterations. On the depth-4 layout the count was 466
+# after the 15th and then 220, 648 and 172 after the 20th, 25th and 30th,
+# while a round grew from 4 to 15 minutes.
 set drc_report $flow_build/reports/detail_route_drc.rpt
 detailed_route \
+  -droute_end_iter 15 \
   -output_drc $drc_report \
   -output_maze $flow_build/reports/detail_route_maze.log \
   -drc_report_iter_step 5 \
@@ -19,6 +23,7 @@ detailed_route \
 if {[check_antennas -report_file $flow_build/reports/detail_route_antennas.rpt] > 0} {
   repair_antennas -jumper_only
   detailed_route \
+    -droute_end_iter 15 \
     -output_drc $drc_report \
     -verbose 1
   check_antennas -report_file $flow_build/reports/detail_route_antennas.rpt

@@ -47,6 +47,7 @@ if {$setup < 0 || $hold < 0} {
   puts "ECO: [dict size $touched] nets to route again"
   global_route -end_incremental
   detailed_route \
+    -droute_end_iter 15 \
     -output_drc $flow_build/reports/eco_drc.rpt \
     -verbose 1
   write_db $::env(STAGE_OUTPUT)

@@ -4,9 +4,15 @@ set final [file dirname $::env(STAGE_OUTPUT)]
 file mkdir $final/parasitics
 
 # FILL
-# Fill and decap of the primary Vt (LVT), largest first.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill and decap of both Vts, largest first. The placer matches the implant
+# of each gap's neighbours, so SLVT gaps need SLVT fill.
+set fill {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill
 check_placement
 global_connect
 

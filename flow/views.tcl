@@ -19,6 +19,13 @@ read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib
 read_liberty $platform_dir/lib/NLDM/fakeram7_64x28.lib
 
 read_db $::env(STAGE_INPUT)
+
+# NO DRIVING CELL
+# write_timing_model would count the clock port's driving cell into every
+# arc, 25 ps that a top level then reads as hold margin, so the SDC is read
+# with set_driving_cell made a no-op.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
@@ -31,10 +38,7 @@ if {$corner eq "TT"} {
 }
 
 # TIMING MODEL AND ABSTRACT
-# write_timing_model counts the clock port's driving cell into every arc,
-# so the inputs lose their driving cell first.
 if {$mode eq "func"} {
-  set_drive 0 [all_inputs]
   write_timing_model -library_name mahseer_are_$corner -cell_name mahseer_are $views/mahseer_are_$corner.lib
   if {$corner eq "TT"} {
     write_abstract_lef -bloat_occupied_layers $views/mahseer_are.lef

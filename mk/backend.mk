@@ -3,7 +3,7 @@ FINAL = $(BUILD)/final
 VIEWS = $(BUILD)/views
 CHECKS = $(BUILD)/checks
 KIT_LYT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
-GRID_SETTINGS ?= flow/grid.tcl
+INTEGRATION_NOTES = doc/integration.rst
 BACKEND_COMMON = flow/corners.tcl flow/settings.tcl $(FUNC_SDC) constraints/mahseer_are.sdc $(TECH)/.reduced
 CHECK_OPENROAD = PLATFORM_DIR=$(TECH) openroad -threads $(THREADS) -no_init -exit -no_splash
 
@@ -79,12 +79,14 @@ scan-shift: $(FINAL)/final.v $(BUILD)/reports/scan_chains_ordered.txt
 # Every script runs, and the target fails if any of them did.
 CLOCK_SLEW_RUNS = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 
-signoff-own: $(FINAL)/final.odb $(FINAL)/final.gds $(FINAL)/final.v
+OWN_INPUTS = $(FINAL)/final.odb $(FINAL)/final.gds $(FINAL)/final.v $(BUILD)/2_1_floorplan.odb $(BUILD)/reports/scan_chains_ordered.txt
+
+signoff-own: $(OWN_INPUTS)
 	@mkdir -p $(CHECKS)
 	@failed=0; \
 	CHECK_DB=$(FINAL)/final.odb $(CHECK_OPENROAD) scripts/checks/slvt_share.tcl || failed=$$((failed + 1)); \
 	$(PYTHON_EXE) scripts/checks/gds_layers.py $(FINAL)/final.gds $(TECH)/KLayout/asap7.lyt $(KIT_LYT) || failed=$$((failed + 1)); \
-	CHECK_DB=$(FINAL)/final.odb CHECK_GRID=$(GRID_SETTINGS) $(CHECK_OPENROAD) scripts/checks/m7_straps.tcl || failed=$$((failed + 1)); \
+	CHECK_DB=$(FINAL)/final.odb CHECK_NOTES=$(INTEGRATION_NOTES) $(CHECK_OPENROAD) scripts/checks/m7_straps.tcl || failed=$$((failed + 1)); \
 	CHECK_FLOORPLAN_DB=$(BUILD)/2_1_floorplan.odb CHECK_DB=$(FINAL)/final.odb CHECK_SETTINGS=flow/settings.tcl \
 		$(CHECK_OPENROAD) scripts/checks/utilization.tcl || failed=$$((failed + 1)); \
 	for run in $(CLOCK_SLEW_RUNS); do for corner in SS TT FF; do \
@@ -97,29 +99,31 @@ signoff-own: $(FINAL)/final.odb $(FINAL)/final.gds $(FINAL)/final.v
 	echo "own sign-off scripts: $$failed failed"; \
 	test $$failed -eq 0
 
-# Each script must fail on its bad input, with its own FAIL line.
-EXPECT_FAIL = sh -c 'out=$$("$$@" 2>&1); status=$$?; echo "$$out" | grep -E "FAIL" | head -n 3; \
-	if [ $$status -ne 0 ] && echo "$$out" | grep -q "$$0"; then echo "failed as it should"; else echo "did not fail"; exit 1; fi'
+# Each script must fail on its bad input, with the FAIL line of that fault
+# and not of a missing input. The command goes through env because
+# CHECK_OPENROAD begins with a variable assignment.
+EXPECT_FAIL = sh -c 'out=$$(env "$$@" 2>&1); status=$$?; echo "$$out" | grep -E "FAIL" | head -n 3; \
+	if [ $$status -ne 0 ] && echo "$$out" | grep -Eq "$$0"; then echo "failed as it should"; else echo "did not fail"; exit 1; fi'
 
-signoff-own-cases: $(FINAL)/final.odb $(FINAL)/final.gds $(FINAL)/final.v
+signoff-own-cases: $(OWN_INPUTS)
 	@mkdir -p $(CHECKS)
 	CASE_INPUT=$(FINAL)/final.odb CASE_OUTPUT=$(CHECKS)/slvt_heavy.odb $(CHECK_OPENROAD) -log $(CHECKS)/slvt_case.log tests/cases/checks/slvt_heavy.tcl
-	CHECK_DB=$(CHECKS)/slvt_heavy.odb $(EXPECT_FAIL) 'FAIL slvt_share' $(CHECK_OPENROAD) scripts/checks/slvt_share.tcl
+	CHECK_DB=$(CHECKS)/slvt_heavy.odb $(EXPECT_FAIL) 'FAIL slvt_share: [0-9]+ of [0-9]+ standard cells are SLVT' $(CHECK_OPENROAD) scripts/checks/slvt_share.tcl
 	$(PYTHON_EXE) tests/cases/checks/m8_shape.py $(FINAL)/final.gds $(KIT_LYT) $(CHECKS)/m8_shape.gds
-	$(EXPECT_FAIL) 'FAIL gds_layers' $(PYTHON_EXE) scripts/checks/gds_layers.py $(CHECKS)/m8_shape.gds $(TECH)/KLayout/asap7.lyt $(KIT_LYT)
-	CHECK_GRID=$(GRID_SETTINGS) CASE_INPUT=$(FINAL)/final.odb CASE_OUTPUT=$(CHECKS)/stray_strap.odb \
+	$(EXPECT_FAIL) 'FAIL gds_layers: .* has shapes above M7' $(PYTHON_EXE) scripts/checks/gds_layers.py $(CHECKS)/m8_shape.gds $(TECH)/KLayout/asap7.lyt $(KIT_LYT)
+	CASE_INPUT=$(FINAL)/final.odb CASE_OUTPUT=$(CHECKS)/stray_strap.odb \
 		$(CHECK_OPENROAD) -log $(CHECKS)/strap_case.log tests/cases/checks/stray_m7_strap.tcl
-	CHECK_DB=$(CHECKS)/stray_strap.odb CHECK_GRID=$(GRID_SETTINGS) $(EXPECT_FAIL) 'FAIL m7_straps' \
+	CHECK_DB=$(CHECKS)/stray_strap.odb CHECK_NOTES=$(INTEGRATION_NOTES) $(EXPECT_FAIL) 'FAIL m7_straps: .* off the published grid' \
 		$(CHECK_OPENROAD) scripts/checks/m7_straps.tcl
 	CASE_INPUT=$(BUILD)/2_1_floorplan.odb CASE_OUTPUT=$(CHECKS)/wide_floorplan.odb \
 		$(CHECK_OPENROAD) -log $(CHECKS)/floorplan_case.log tests/cases/checks/wide_floorplan.tcl
 	CHECK_FLOORPLAN_DB=$(CHECKS)/wide_floorplan.odb CHECK_DB=$(FINAL)/final.odb CHECK_SETTINGS=flow/settings.tcl \
-		$(EXPECT_FAIL) 'FAIL utilization' $(CHECK_OPENROAD) scripts/checks/utilization.tcl
+		$(EXPECT_FAIL) 'FAIL utilization: .* at the floorplan against' $(CHECK_OPENROAD) scripts/checks/utilization.tcl
 	CHECK_DB=$(FINAL)/final.odb CHECK_SPEF=$(FINAL)/parasitics/TT.spef CHECK_CORNER=TT CHECK_MODE=func \
 		CHECK_SDC=tests/cases/checks/clock_slew_limit.sdc CHECK_WORK=$(CHECKS) \
-		$(EXPECT_FAIL) 'FAIL clock_slew' $(CHECK_OPENROAD) scripts/checks/clock_slew.tcl
+		$(EXPECT_FAIL) 'FAIL clock_slew func TT: [0-9]+ of [0-9]+ clock-tree pins over the limit' $(CHECK_OPENROAD) scripts/checks/clock_slew.tcl
 	tclsh tests/cases/checks/swap_scan_inputs.tcl $(FINAL)/final.v $(BUILD)/reports/scan_chains_ordered.txt $(CHECKS)/swapped_scan.v
-	PLATFORM_DIR=$(TECH) $(EXPECT_FAIL) 'SCAN SHIFT FAIL' \
+	PLATFORM_DIR=$(TECH) $(EXPECT_FAIL) 'SCAN SHIFT FAIL: [0-9]+ of [0-9]+ bits wrong' \
 		tclsh scripts/scan_shift/scan_shift.tcl $(CHECKS)/swapped_scan.v $(BUILD)/reports/scan_chains_ordered.txt $(CHECKS)/scan_shift
 
 $(BUILD)/reports/scan_chains_ordered.txt: $(BUILD)/4_1_cts.odb

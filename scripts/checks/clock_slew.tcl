@@ -48,7 +48,9 @@ foreach line [split [read $handle] "\n"] {
   if {![regexp {set_max_transition\s+(?:-\S+\s+)*([0-9.]+)\s+(?:-\S+\s+)*\[get_clocks \{?([^\]\}]+)\}?\]} $line -> value clocks]} {
     fail "unread limit: $line"
   }
-  foreach clock $clocks { dict set limits $clock $value }
+  foreach clock $clocks {
+    if {![dict exists $limits $clock] || $value < [dict get $limits $clock]} { dict set limits $clock $value }
+  }
 }
 close $handle
 if {[dict size $limits] == 0} {
@@ -60,11 +62,25 @@ if {[catch {read_spef $::env(CHECK_SPEF)} message]} {
   fail "cannot read $::env(CHECK_SPEF): $message"
 }
 
+# Every net of the tree must be annotated. A SPEF of another netlist leaves
+# nets out with only a warning, and their slews are then read without wires.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set unannotated [dict create]
+foreach line [split [sta::redirect_string_end] "\n"] {
+  if {[regexp {^ (\S+)$} $line -> pin]} {
+    dict set unannotated $pin 1
+  } elseif {$line ne "" && ![regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
+    fail "unread annotation report line: $line"
+  }
+}
+
 # CLOCK TREE PINS
 # From each clock's source through buffers, inverters, gates and muxes to
 # the clock pins of registers, latches and macros.
 set block [ord::get_db_block]
 set worst [dict create]
+set reached [dict create]
 set over {}
 set measured 0
 dict for {clock limit} $limits {
@@ -87,7 +103,7 @@ dict for {clock limit} $limits {
       lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
       if {[$iterm isOutputSignal]} continue
       set master [$inst getMaster]
-      if {[$master isBlock] || [regexp {^(SDFH|DFF|DLL|DHL|ASYNC)} [$master getName]]} continue
+      if {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ASYNC)} [$master getName]]} continue
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
       }
@@ -103,6 +119,18 @@ dict for {clock limit} $limits {
     }
     if {$slew > $limit} {
       lappend over [format "%s %.1f ps" [get_full_name $pin] $slew]
+    }
+    if {[dict exists $unannotated [get_full_name $pin]]} {
+      fail "[get_full_name $pin] drives a net that $::env(CHECK_SPEF) does not annotate"
+    }
+    dict set reached [get_full_name $pin] 1
+  }
+
+  # Every register clock pin that the timer sees on this clock must have
+  # been reached, or the walk above stopped short of part of the tree.
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {![dict exists $reached [get_full_name $pin]]} {
+      fail "clock $clock reaches [get_full_name $pin], which the clock-tree walk missed"
     }
   }
 }

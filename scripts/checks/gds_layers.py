@@ -23,8 +23,15 @@ def read_technology(path):
             if not match:
                 fail(f"unread layer map entry in {path}: {entry}")
             numbers.setdefault(match.group(1).split(".")[0], set()).add(int(match.group(2)))
-    for name, layer in re.findall(r"<symbols>(\w+)='(\d+)/\d+'</symbols>", text):
-        numbers.setdefault(name, set()).add(int(layer))
+    symbols = re.findall(r"<symbols>(\w+)='([^']*)'</symbols>", text)
+    if len(symbols) != text.count("<symbols>"):
+        fail(f"unread symbols entry in {path}")
+    for name, value in symbols:
+        match = re.fullmatch(r"(\d+)/\d+", value)
+        if match:
+            numbers.setdefault(name, set()).add(int(match.group(1)))
+        elif re.fullmatch(r"[MV]\d+", name):
+            fail(f"unread symbol in {path}: {name}='{value}'")
     stack = []
     for connection in re.findall(r"<connection>([^<]*)</connection>", text):
         parts = [part.strip() for part in connection.split(",")]
@@ -90,8 +97,8 @@ def main():
     if found:
         fail(f"{gds} has shapes above M7: {'; '.join(found)}")
 
-    # A DEF streamed with LEF paths that do not resolve loses its vias with
-    # only a warning, so every layer of the kept stack must hold shapes.
+    # Every layer of the kept stack must hold shapes, or the layer numbers
+    # above do not describe this GDS and its clean result means nothing.
     missing = [name for name in reduced_stack if name != "V0" and name not in present]
     if missing:
         fail(f"{gds} has no shape on {', '.join(missing)}")

@@ -12,8 +12,7 @@ if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
-# Fill, decap and taps carry no logic and are all LVT, so they stay out of
-# the count.
+# Fill, decap and taps carry no logic, so they stay out of the count.
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {

@@ -1,17 +1,27 @@
-# Usage: CHECK_GRID=grid.tcl CASE_INPUT=good.odb CASE_OUTPUT=bad.odb openroad -exit stray_m7_strap.tcl
-# Adds one full-height VDD strap half a bundle pitch east of the first VDD
-# site, where the published grid has none.
-set good $::env(CASE_INPUT)
-set bad $::env(CASE_OUTPUT)
-source $::env(CHECK_GRID)
-read_db $good
+# Usage: CASE_INPUT=good.odb CASE_OUTPUT=bad.odb openroad -exit stray_m7_strap.tcl
+# Adds one full-height VDD strap two strap pitches west of the first VDD
+# strap, outside its bundle, where the published grid has none.
+read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set centre [expr {$m7_track_offset + round(($m7_vdd_offset + $m7_bundle_pitch / 4 - $m7_track_offset) / $m7_track_pitch) * $m7_track_pitch}]
-set half [expr {round($m7_strap_width * $dbu / 2)}]
+set m7 [[ord::get_db_tech] findLayer M7]
+
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $m7 || [$box yMax] < [$core yMax]} continue
+    lappend straps [list [$box xMin] [$box xMax]]
+  }
+}
+if {[llength $straps] < 2} {
+  puts "fewer than two full-height VDD straps on M7"
+  exit 1
+}
+set straps [lsort -integer -index 0 $straps]
+lassign [lindex $straps 0] left right
+set shift [expr {2 * ([lindex $straps 1 0] - $left)}]
+
 set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
-odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M7] \
-  [expr {round($centre * $dbu) - $half}] [$core yMin] [expr {round($centre * $dbu) + $half}] [$core yMax] STRIPE
-puts "added a VDD strap at x = $centre um"
-write_db $bad
+odb::dbSBox_create $swire $m7 [expr {$left - $shift}] [$core yMin] [expr {$right - $shift}] [$core yMax] STRIPE
+puts "added a VDD strap from x = [expr {$left - $shift}] to [expr {$right - $shift}] dbu"
+write_db $::env(CASE_OUTPUT)
