@@ -27,7 +27,7 @@ STAGE_COMMON = flow/setup.tcl flow/settings.tcl $(TECH)/.reduced
 # Only the timing-driven stages restart when the constraints change.
 TIMING_COMMON = $(STAGE_COMMON) $(FUNC_SDC) constraints/mahseer_are.sdc
 
-.PHONY: tech flow-synth flow-floorplan flow-place flow-report flow-congestion flow-picture flow-ci check-floorplan check-floorplan-cases
+.PHONY: tech flow-synth flow-floorplan flow-place flow-report flow-congestion flow-picture flow-picture-routed flow-ci check-floorplan check-floorplan-cases
 
 # TECHNOLOGY
 tech: $(TECH)/.reduced
@@ -101,6 +101,10 @@ flow-congestion: $(BUILD)/3_4_detail_place.odb flow/congestion.tcl
 flow-picture: $(BUILD)/3_4_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$< PICTURE=$(BUILD)/placed.png $(OPENROAD_ENV) FUNC_SDC=$(FUNC_SDC) \
 		openroad -threads $(THREADS) -no_init -exit -no_splash -gui flow/picture.tcl
+
+flow-picture-routed: $(BUILD)/final/final.odb flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$< PICTURE=$(BUILD)/final/routed.png $(OPENROAD_ENV) FUNC_SDC=$(FUNC_SDC) \
+		openroad -threads $(THREADS) -no_init -exit -no_splash -gui flow/picture_routed.tcl
 
 # CONTINUOUS INTEGRATION
 # Through global placement and the scan stitch, then the tools' own reports.

@@ -46,7 +46,7 @@ continues, and its bump pads.
   track nearest x = 37.5 + 50k um (k = 0, 1, 2 and so on). Each bundle has twenty straps of
   0.544 um at a 0.64 um pitch (12.7 um in all).
 - Bumps sit at (12.5 + 50i, 12.5 + 50j) um for VDD and (37.5 + 50i, 37.5 + 50j) um for VSS,
-  each over a solid 16 um single-rail M7 pad drawn in the block. On the present outline there
+  each over a solid 16 um single-rail M7 pad drawn in the block. On the frozen outline there
   are 20 VDD and 15 VSS pads.
 
 The block's own static drop is budgeted at the whole 3% (19 mV) from the pads, so the top

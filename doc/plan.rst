@@ -256,11 +256,11 @@ utilization, 2:3, the long edge west.
    * - macros
      - 8 x fakeram7_64x256 (33.25 x 46.80 um), 4 x fakeram7_64x28 (14.63 x 6.00 um), 12,800 um2
    * - west band
-     - 62.2 um: update and completion pins, ingress, scheduler, completion buffer, lanes
+     - 54.0 um: update and completion pins, ingress, scheduler, completion buffer, lanes
    * - column A
-     - x = 64.4 to 97.6 um, the low macros of banks 0 (north) to 3, mirrored, pins east
+     - x = 56.2 to 89.4 um, the low macros of banks 0 (north) to 3, mirrored, pins east
    * - centre strip
-     - 29.8 um: operand selects, forwarding, adders, rescale, R4 and R5
+     - 38.0 um: operand selects, forwarding, adders, rescale, R4 and R5
    * - column B
      - x = 127.4 to 160.7 um, the high macros, pins west, level with their partners
    * - east band
@@ -273,6 +273,38 @@ utilization, 2:3, the long edge west.
 The west edge carries 348 pins over 255 um, one every 0.73 um on M4 (0.048 um pitch), and the
 east edge 580, one every 0.44 um. Halos keep rows 2.16 um from the macros, and soft placement
 blockages keep the mouths of the centre strip open.
+
+The centre strip was first 29.8 um wide. Its 512-bit buses run north to south, and at that
+width the detailed router left 264 faults after 15 rounds. At 38.0 um, taken from the west
+band, it left 28 (runs R2 and R3). The placer then moves more logic into the strip: after the
+tree its cells fill 39.6% of its rows (36.7% before) and the west band's 35.5% (38.7% before).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit be03372, the last one to change ``rtl/``. The layout runs since then
+have called for no RTL change. From here an RTL change needs a reason from a report, a review
+or a failing test, and is recorded with it. What the chip's top level builds around is frozen
+with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen value
+   * - die
+     - 174.96 x 259.20 um, origin at the lower left corner
+   * - core
+     - 170.64 x 254.88 um, 2.16 um in from each die edge (48.0% utilization at the floorplan)
+   * - M7 VDD bundles
+     - centred on the M7 track nearest x = 12.5 + 50k um, pitch 50 um
+   * - M7 VSS bundles
+     - centred on the M7 track nearest x = 37.5 + 50k um, pitch 50 um
+   * - bundle
+     - twenty 0.544 um straps at 0.64 um, on M7 tracks at x = 0.016 + 0.064n um
+   * - bump pads
+     - 16 um single-rail M7 pads at (12.5 + 50i, 12.5 + 50j) um for VDD and (37.5 + 50i,
+       37.5 + 50j) um for VSS, over the core
 
 Timing budgets
 --------------
@@ -340,6 +372,16 @@ arrives while the core is in reset waits until the core has left reset.
 Clock gates (``ICGx*``, test enable tied to ``scan_en``) sit behind ``clock_gate`` on each
 ingress entry, each pipeline stage register bank, the completion buffer, the drain response
 buffer and the counters.
+
+Both trees enter at the south edge. The SRAM clock pins leave the net while the tree is built
+and then get a leaf buffer of their own from the register tree, so that the macros are clocked
+at the registers' depth. 7,733 of the 8,905 ``clk`` registers sit behind 92 clock gates, whose
+subtrees range from 34 to 573 registers. The tree builder balances them only coarsely, so a
+step after the build moves each gate toward the mean arrival of all registers: a gate whose
+registers arrive more than 12 ps early gets BUFx2 stages in front of its clock pin, and one
+that arrives more than 12 ps late is moved up the tree by a level. Port registers must stay
+within 58.8 ps of the mean at every corner (5% of the period), so any that lie more than
+43.8 ps early get a buffer on their leaf net. The 15 ps guard is for the routed clock wires.
 
 Test
 ----
@@ -473,7 +515,8 @@ On M7 a bundle and its spacing block 201 of the 391 tracks in every 25 um. A pad
 16 um for 16 um of height every 50 um along the bundle, so a long vertical M7 route can only
 use the 9 um lanes between pad columns (x = 20.5 to 29.5 um, 45.5 to 54.5 um and so on), 36%
 of the tracks. In the centre strip the VDD bundle at 112.5 um leaves the 6 um and 7.8 um at
-its sides. Vertical buses in the strip therefore run on M5 and M3, and M6 and M7 carry the
+its sides (the strip then ran from 97.6 to 127.4 um; at 89.4 to 127.4 um the lanes are 12.4 um
+and 8.6 um). Vertical buses in the strip therefore run on M5 and M3, and M6 and M7 carry the
 wires that cross the macro columns.
 
 A global route of the final placement, stopped after ten rip-up rounds, left 709 overflows at

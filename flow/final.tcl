@@ -2,6 +2,21 @@ source flow/corners.tcl
 
 set final [file dirname $::env(STAGE_OUTPUT)]
 file mkdir $final/parasitics
+set block [ord::get_db_block]
+
+# NAMES
+# The port buffers took their port's name (input_scan_in[3]_buffer), and
+# SPEF and netlist readers take those bare brackets for a bus index, so the
+# nets were left without parasitics. Such cells and inner nets lose them.
+set renamed 0
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  if {[string first "\\" $name] >= 0 || ![regexp {[][]} $name]} continue
+  if {[string match *dbNet* $object] && [llength [$object getBTerms]] > 0} continue
+  $object rename [string map {[ _ ] _} $name]
+  incr renamed
+}
+puts "renamed $renamed nets and cells with bare brackets"
 
 # FILL
 # Fill and decap of both Vts, largest first. The placer matches the implant

@@ -7,7 +7,7 @@ set hold_limit -5.0
 
 # LAYERS
 # Signals and clocks route on M2 to M7. The placed design overflowed
-# vertically in the centre strip (x = 99 to 129 um), where the 512-bit buses
+# vertically in the centre strip (then x = 99 to 129 um), where the 512-bit buses
 # run north to south: about 45,000 overflow at a flat 0.25 and 6,000 with the
 # vertical layers opened as below. The straps already block a third of M7
 # and much of M5, which the router sees, so those two take no further cut;

@@ -45,9 +45,10 @@ proc snap {value grid} {
 
 # COLUMNS
 # West to east: west band, column A (mirrored, pins east), centre strip,
-# column B (pins west), east band.
+# column B (pins west), east band. The strip's buses run north to south, and
+# at 30 um it left 264 routing faults after 15 rounds against 28 at 38 um.
 set east_band 12.0
-set centre_strip 30.0
+set centre_strip 38.0
 lassign [size_of [dict get $macros 0 data_low]] data_width data_height
 lassign [size_of [dict get $macros 0 meta]] meta_width meta_height
 set column_b_left [snap [expr {$core_right - $east_band - $data_width}] 0.432]

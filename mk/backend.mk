@@ -7,6 +7,11 @@ INTEGRATION_NOTES = doc/integration.rst
 BACKEND_COMMON = flow/corners.tcl flow/settings.tcl $(FUNC_SDC) constraints/mahseer_are.sdc $(TECH)/.reduced
 CHECK_OPENROAD = PLATFORM_DIR=$(TECH) openroad -threads $(THREADS) -no_init -exit -no_splash
 
+# The detailed router's result depends on its thread count, so routing and
+# the ECO run at a fixed count whatever THREADS is.
+ROUTE_THREADS = 6
+ROUTE_OPENROAD = $(OPENROAD_ENV) THREADS=$(ROUTE_THREADS) FUNC_SDC=$(FUNC_SDC) openroad -threads $(ROUTE_THREADS) -no_init -exit -no_splash
+
 .PHONY: flow-cts flow-route flow-eco flow-final flow-gds views scan-shift signoff-own signoff-own-cases
 
 # CLOCK TREES, ROUTING AND ECO
@@ -22,10 +27,10 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/4_1_cts.odb flow/global_route.tcl $(BACK
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/5_1_global_route.log flow/global_route.tcl
 
 $(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(BACKEND_COMMON)
-	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
+	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_detail_route.odb flow/eco.tcl $(BACKEND_COMMON)
-	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/5_3_eco.log flow/eco.tcl
+	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_3_eco.log flow/eco.tcl
 
 # FINAL DATABASE AND GDS
 # KLayout resolves the LEF paths of its technology file from the DEF's

@@ -3,8 +3,9 @@ Runs
 
 Each row is a run that decided something. Timing is at SS with 5% OCV and the locked
 uncertainties, from the flow's own reports (placement parasitics, ideal clocks before the
-tree). Hold before the tree is with ideal clocks too. Overflow is from the global router, and
-the DRC count is the detailed router's own violation count.
+tree, global-route estimates at global route, and the flow's own extraction after routing).
+Hold before the tree is with ideal clocks too. Overflow is from the global router, and the DRC
+count is the detailed router's own violation count.
 
 .. list-table::
    :header-rows: 1
@@ -76,17 +77,53 @@ the DRC count is the detailed router's own violation count.
 
    * - R1
      - P3 (depth 4), clock trees and routing
-     - detailed routing, round 8 of its first run
+     - detailed routing, 30 rounds, then stopped
      - 0.0 at global route
      -
      - 0.0 at global route
      - 0
-     - 2,889
+     - 172 after 30 rounds, stopped
      - 73,876
+   * - C2
+     - P4, clock trees with the port window
+     - global route
+     - +0.3
+     - 0
+     - +10.0
+     - 0
+     -
+     - 72,865
+   * - C3
+     - P4, gated branches balanced (commit b15588a)
+     - global route
+     - +0.4
+     - 0
+     - +3.8
+     - 0
+     -
+     - 72,848, 22,698 um2
+   * - R2
+     - C3, strip 29.8 um, 15 routing rounds
+     - detailed routing
+     - -82.0
+     - -2,296
+     - -27.2
+     - 0
+     - 264
+     - 22,698 um2
+   * - R3
+     - strip 38.0 um, placement to routing, 15 rounds
+     - detailed routing
+     - -101.4
+     - -22,034
+     - -28.6
+     - 0
+     - 28
+     - 71,869, 22,610 um2
 
 Records:
 
 - `placement.rst <placement.rst>`_: P1 to P4, the path from -1.5 ns to a met placement
 - `power_grid.rst <power_grid.rst>`_: the bump-fed grid, from 6.3% to 2.5% of drop
-- `clock_tree.rst <clock_tree.rst>`_: C1, the scan shift, the global-route probe and R1
+- `clock_tree.rst <clock_tree.rst>`_: C1 to C3, the scan shift, the global-route probe, R1 to R3
 - `verification.rst <verification.rst>`_: the bench, coverage, mutants and the protocol models

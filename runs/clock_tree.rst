@@ -197,5 +197,111 @@ first detailed route was slow to converge::
     [INFO DRT-0199]   Number of violations = 2889.
 
 The 2,889 left after eight rounds are spacing and end-of-line faults spread over M2 to M5, the
-cut spacing of V3 and V4 among them. The route was still running when this state was
-recorded, so it has no final count, GDS or sign-off run yet. It must be repeated at depth 2.
+cut spacing of V3 and V4 among them. The route ran on for 30 rounds, and its reports every
+five rounds give the rest of the curve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after round
+     - 5
+     - 10
+     - 15
+     - 20
+     - 25
+     - 30
+   * - violations
+     - 4,167
+     - 1,417
+     - 466
+     - 220
+     - 648
+     - 172
+   * - report written
+     - 10:17
+     - 10:37
+     - 11:10
+     - 11:51
+     - 12:37
+     - 13:50
+
+After round 30 the 172 lay in one area, x = 90 to 130 um and y = 100 to 170 um, the middle
+of the centre strip and the pin edge of column A, on M3 to M6 (48 on M3, 40 on M6). The run
+was then stopped. From here on the routing stage stops after 15 rounds.
+
+R2 and R3, routing at depth 2 with two strip widths
+---------------------------------------------------
+
+R2 routed C3 as it stands, with the centre strip 29.8 um wide, in 15 rounds at 8 threads.
+R3 is the same flow with the strip at 38.0 um, taken from the west band (column A moves
+8 um west). It ran in a copy of the checkout, at 4 threads to global route and 6 for the
+router. Both stop after 15 rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after round
+     - 0
+     - 1
+     - 3
+     - 5
+     - 8
+     - 10
+     - 12
+     - 15
+   * - R2, strip 29.8 um
+     - 42,794
+     - 18,140
+     - 7,672
+     - 4,324
+     - 2,689
+     - 1,171
+     - 671
+     - 264
+   * - R3, strip 38.0 um
+     - 39,008
+     - 14,019
+     - 3,464
+     - 1,234
+     - 445
+     - 248
+     - 96
+     - 28
+
+In R2 the faults left are end-of-line keep-outs (77), shorts (60) and corner spacing (55),
+mostly on M3 and M5, and 141 of the 264 lie in one 20 um box at x = 80 to 100 um and
+y = 100 to 120 um, at the pin edge of column A. R3's 28 are metal and corner spacing near
+the same edge. So the strip's width was what slowed the router, and the 38 um strip is
+taken into the flow.
+
+After extraction both miss timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup (ps)
+     - TNS (ps)
+     - hold (ps)
+     - worst port register
+     - faults left
+   * - R2
+     - -82.0
+     - -2,296
+     - -27.2
+     - +55.9 ps
+     - 264
+   * - R3
+     - -101.4
+     - -22,034
+     - -28.6
+     - +54.4 ps
+     - 28
+
+R3's worst setup path runs from ``u_ingress.stage2_line[0]`` through a fanout tree of four
+levels (39, 31, 53 and 65 loads) into ``u_accumulate.operand3_scale``, where the extracted
+wires add about 100 ps to what global routing estimated. About 160 pins also exceed the slew
+limit (up to 428 ps against 320 ps). The worst hold path is a scan input into
+``u_accumulate.written_count``, whose gate branch arrives 62 ps after the mean at FF while the
+balance was made at SS. The ECO stage now repairs slew, setup and hold on the extracted wires,
+and routes again the nets of what the router left.

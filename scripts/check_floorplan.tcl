@@ -167,7 +167,7 @@ result macros:orientation [expr {[llength $orientation_faults] == 0}] \
 result macros:pins_face_strip [expr {[llength $side_faults] == 0}] "macro pins face the centre strip: [join $side_faults {; }]"
 result macros:level [expr {[llength $level_faults] == 0}] "partners on one level: [join $level_faults {; }]"
 set strip [microns [expr {$column_b_left - $column_a_right}]]
-result macros:centre_strip [expr {$strip >= 25 && $strip <= 35}] [format "centre strip %.2f um between the pin edges" $strip]
+result macros:centre_strip [expr {$strip >= 35 && $strip <= 45}] [format "centre strip %.2f um between the pin edges" $strip]
 # The 64x28 of banks 0 and 1 sit north of every 64x256, those of banks 2 and 3 south.
 set data_top -1e12
 set data_bottom 1e12
