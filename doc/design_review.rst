@@ -76,22 +76,24 @@ covers it. A run name such as ``test=workload`` is a run of the testbench.
        at RTL freeze.
      - medium
      - The grid is derived with the bus track budget before RTL freeze (see S2).
-     - grid derivation in the plan; congestion at global route (no overflow at depth 4 after
-       12 extra rounds); ``signoff`` ir with the bump feed points, not yet run
+     - grid derivation in the plan; global route without overflow at depth 2 (C3, R3); M7
+       rule frozen and checked by ``scripts/checks/m7_straps.tcl`` (F1); ``signoff`` ir
+       stopped on F1 (net names), not yet measured
    * - R10
      - With ``cfg_addr`` and ``cfg_wdata`` read in the ``clk`` domain, the 2.5 ns input delay
        counts inside the 1.176 ns crossing bound.
      - medium
      - The address, data and write bit are captured in ``cfg_clk`` flops with ``cfg_req``, and
        ``cfg_rdata`` leaves a ``cfg_clk`` register, so every crossing is flop to flop.
-     - ``signoff run --early`` (passes in CI); full timing and crossings, not yet run
+     - ``signoff run --early`` (passes in CI); crossings and constrained pass on the final
+       netlist (F1)
    * - R11
      - A 64x28 turned by 90 degrees puts its 65 M4 pins on a horizontal edge at 0.048 um pitch,
        and adjacent V4 cuts come 0.024 um apart.
      - medium
      - The 64x28 macros sit at the column ends in their column's orientation.
      - floorplan check (macro orientation, with a bad case that turns a 64x28); pin access
-       found for every macro pin when detailed routing started at depth 4
+       found for every macro pin at depth 4 and depth 2 (R1, R3)
    * - S1
      - The reset synchronizer's output falls asynchronously and reaches the acknowledge flop
        before a ``clk`` edge and the request flop after it, so the live core sees a new access
@@ -99,8 +101,8 @@ covers it. A run name such as ``test=workload`` is a run of the testbench.
      - high
      - Two plain flops follow each reset synchronizer, so assertion is also taken on a clock
        edge, and the minimum reset lengths allow for them.
-     - ``test=reset_core``, ``test=reset_cfg``, ``test=reset_both``; crossings (reset scheme,
-       not yet run on a final netlist)
+     - ``test=reset_core``, ``test=reset_cfg``, ``test=reset_both``; crossings (reset scheme)
+       passes on the final netlist (F1)
    * - S2
      - A 16 um bump pad over interleaved M7 straps of both rails would short them, since
        nothing above M7 can pick one rail. Fed only at the north and south edges, the farthest
@@ -108,8 +110,10 @@ covers it. A run name such as ``test=workload`` is a run of the testbench.
      - high
      - Each rail's M7 straps are grouped under its own bump columns, and a solid single-rail
        16 um M7 pad is drawn at every bump site. The pads are the feed points.
-     - grid derivation in the plan; drop at placement 15.4 mV and 10.7 mV; ``signoff`` ir and
-       grid with the pads as sources, not yet run on a routed layout
+     - grid derivation in the plan; drop at placement 15.4 mV and 10.7 mV; ``signoff`` grid
+       passes with the pads as sources (F1). Open: the kit's deck rejects the pads (563 M7
+       bends, 24 M7 shapes over 640 nm), so the bundles must become the landing points, and
+       ``signoff`` ir has not measured the drop yet
    * - S3
      - With only ``INGRESS_DEPTH`` entries, depth 2 on lines in sequence runs at four updates in
        five cycles, and depth 4 on random lines at about 0.98.

@@ -120,6 +120,15 @@ count is the detailed router's own violation count.
      - 0
      - 28
      - 71,869, 22,610 um2
+   * - F1
+     - R3 filled and extracted, no ECO; whole ``signoff run`` (commit 1cccae5)
+     - GDS, sign-off
+     - -101.4
+     - -22,030
+     - -26 (func), -204 (shift)
+     - 0
+     - 28 (router), 588 (kit deck)
+     - 71,869, 22,610 um2
 
 Records:
 
@@ -127,3 +136,5 @@ Records:
 - `power_grid.rst <power_grid.rst>`_: the bump-fed grid, from 6.3% to 2.5% of drop
 - `clock_tree.rst <clock_tree.rst>`_: C1 to C3, the scan shift, the global-route probe, R1 to R3
 - `verification.rst <verification.rst>`_: the bench, coverage, mutants and the protocol models
+- `signoff.rst <signoff.rst>`_: F1, the final database and the whole sign-off run
+- ``signoff.csv``: the main figures of F1, written by ``signoff run --record``
