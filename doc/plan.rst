@@ -250,7 +250,7 @@ utilization, 2:3, the long edge west.
    * - item
      - value
    * - core
-     - 170.64 x 254.88 um (48.2% at the floorplan)
+     - 170.64 x 254.88 um (48.0% at the floorplan by the own utilization check on F1)
    * - die
      - 174.96 x 259.20 um (core margin 2.16 um, eight rows)
    * - macros

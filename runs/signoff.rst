@@ -74,3 +74,20 @@ Changes taken from F1, not yet run through the whole sign-off: the final stage r
 with bare brackets; shift mode holds both resets high, as the tester does; the ECO stage runs
 repair_design, setup and hold repair, and routes again the nets of the router's faults and
 the neighbours of every changed cell, so that the router does not stop on a closed pin again.
+
+The ECO stage has not finished a run on R3. Both runs repaired slew (92 buffers in 77 nets)
+and setup (to +0.5 ps in the repair's own view, on the extracted wires and wire-load estimates
+for new nets)::
+
+    [INFO RSZ-0094] Found 730 endpoints with setup violations.
+        final |       0 |     132 |        2 |      5 |    53 |    +0.0% |    0.487 | ...
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    [INFO RSZ-0046] Found 46 endpoints with hold violations.
+
+The first then inserted 50 hold buffers, routed 916 nets again and stopped in the router::
+
+    [ERROR DRT-1231] Pin g_lane\[12\].u_lane.addend\[16\]$_DFF_P_/SI does not have access point
+
+The second, with the neighbours cleared as well, spent over 35 minutes in the hold repair with
+its log silent, and was stopped. The next attempt should repair on global-route estimates
+after the incremental route is opened, as the placement-era stages do, and not on the SPEF.

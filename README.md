@@ -27,10 +27,10 @@ stages, ECO not applied); bench figures are from the same run.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 850 MHz (1176 ps) | setup -101.4 ps, 894 of 20,326 endpoints miss (fanout tree of the line index into the accumulator's scale select) | F1, 1cccae5 | open |
-| hold, 8 ps uncertainty | 0 ps | -20 to -26 ps at one to five scan inputs, in both modes; the shift-mode reset path of F1 (-204 ps) is gone with both resets held high in shift mode (partial re-run on F1) | F1, 1cccae5 | open |
+| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 850 MHz (1176 ps) | setup -101.4 ps at SS, 894 of 20,326 endpoints miss (fanout tree of the line index into the accumulator's scale select); +107.6 ps at TT, +153.9 ps at FF | signoff slack, F1 | open |
+| hold, 8 ps uncertainty | 0 ps | -20 to -26 ps at one to five scan inputs, in both modes; the shift-mode reset path of F1 (-204 ps) is gone with both resets held high in shift mode (partial re-run on F1) | signoff slack, F1 | open |
 | receive-layer, drain and register port budgets | 765, 530, 2500 ps | met at placement; the routed misses above are inside the block | P3, F1 | open with setup |
-| port registers within 5% of the period of the mean | 58.8 ps | +54.4 ps worst at SS (flow extraction) | F1 | met |
+| port registers within 5% of the period of the mean | 58.8 ps | 53.8 ps (SS), 46.6 ps (TT), 41.9 ps (FF), at `u_ingress.random_pending` | signoff clocks, F1 | met |
 | clock-pin slew at TT | 60 ps | 143.7 ps at ten drain registers behind a long wire buffer | F1 | open |
 | updates a cycle, random lines and lines in sequence | at least 0.99 | 0.9988 | signoff bench, F1 | met |
 | updates a cycle with one drain per eight updates | at least 0.92 at depths 2 to 6 | 0.9838 (depth 2) to 0.9985 (depth 6) | signoff bench, F1; `make depths`, be03372 | met |
@@ -98,9 +98,11 @@ Closed:
 - RTL freeze with the outline and the M7 rule.
 
 Open, with the plan for each:
-- setup at SS (-101.4 ps) and the slew of about 160 pins: the ECO stage now repairs both on the
-  extracted wires; its first run stopped on DRT-1231, and the stage clears the neighbours of
-  changed cells since;
+- setup at SS (-101.4 ps) and the slew of about 160 pins: the ECO stage repairs both on the
+  extracted wires (setup reached +0.5 ps in its repair), but it has not finished a run. The
+  first stopped in the router on DRT-1231, and the stage clears the neighbours of changed cells
+  since. The second spent over 35 minutes in hold repair, on wire-load estimates for its new
+  nets, without writing to its log, and was stopped;
 - hold at one to five scan inputs in both modes (the ECO's hold repair);
 - 28 routing faults at the pin edge of column A, and the shorts among them that fail lvs;
 - the M7 bump pads: the kit allows no M7 shape wider than 640 nm and no bend, so the pads must
