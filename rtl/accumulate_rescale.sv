@@ -5,6 +5,10 @@ module accumulate_rescale (
   input  logic          logic_reset,
   input  logic          scan_en,
 
+  input  logic          issue_valid,
+  input  logic [1:0]    issue_bank,
+  input  logic [3:2]    issue_gap,         // gaps 3 and 4, forwarded from R4 and R5
+
   input  logic          stage2_valid,
   input  logic [3:0]    stage2_gap,        // one-hot, gaps 1 to 4
   input  logic [7:0]    stage2_line,
@@ -54,63 +58,101 @@ module accumulate_rescale (
   logic [15:0]  written_count;
   logic [3:0]   written_status;
 
+  // CAPTURE SELECTS
+  // The capture mux is split into 32-bit slices, and each slice has its own copy of the one-hot
+  // bank select and of the forwarding selects, loaded with stage2_line. A single select pair
+  // from the scheduler reached the 540 mux bits through four buffer levels and missed setup.
+  localparam int SLICES = 16;
+  localparam int META_SLICE = SLICES;
+
+  logic       select_clock;
+  logic [3:0] slice_bank [SLICES + 1];
+  logic [3:2] slice_gap [SLICES + 1];
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (select_clock)
+  );
+
+  // Synthesis merges registers with equal inputs, so each copy is kept.
+  for (genvar s = 0; s <= SLICES; s++) begin : g_select
+    logic [3:0] bank;
+    logic [3:2] gap;
+
+    (* keep *) always_ff @(posedge select_clock) begin
+      bank <= 4'b0001 << issue_bank;
+      gap <= issue_gap;
+    end
+
+    assign slice_bank[s] = bank;
+    assign slice_gap[s] = gap;
+  end
+
   // OPERAND CAPTURE
-  logic [511:0] read_data;
-  logic [27:0]  read_meta;
-  logic         read_live;
-  logic [8:0]   empty_sum;
-  logic [7:0]   empty_scale;
   logic [511:0] capture_data;
   logic [7:0]   capture_scale;
   logic [15:0]  capture_count;
   logic [3:0]   capture_status;
+  logic [27:0]  read_meta;
+  logic         read_live;
+  logic [8:0]   empty_sum;
+  logic [7:0]   empty_scale;
+
+  logic [31:0]       slice_data [SLICES];
+  logic [SLICES-1:0] slice_live;
 
   always_comb begin
-    case (stage2_line[1:0])
-      2'd0: begin
-        read_data = bank_read_data[511:0];
-        read_meta = bank_read_meta[27:0];
-        read_live = bank_read_live[0];
+    for (int s = 0; s < SLICES; s++) begin
+      slice_data[s] = '0;
+      slice_live[s] = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        slice_data[s] = slice_data[s] | ({32{slice_bank[s][b]}} & bank_read_data[512*b + 32*s +: 32]);
+        slice_live[s] = slice_live[s] | (slice_bank[s][b] & bank_read_live[b]);
       end
-      2'd1: begin
-        read_data = bank_read_data[1023:512];
-        read_meta = bank_read_meta[55:28];
-        read_live = bank_read_live[1];
-      end
-      2'd2: begin
-        read_data = bank_read_data[1535:1024];
-        read_meta = bank_read_meta[83:56];
-        read_live = bank_read_live[2];
-      end
-      default: begin
-        read_data = bank_read_data[2047:1536];
-        read_meta = bank_read_meta[111:84];
-        read_live = bank_read_live[3];
-      end
-    endcase
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (slice_gap[s][2])
+        capture_data[32*s +: 32] = result_data[32*s +: 32];
+      else if (slice_gap[s][3])
+        capture_data[32*s +: 32] = written_data[32*s +: 32];
+      else if (slice_live[s])
+        capture_data[32*s +: 32] = slice_data[s];
+      else
+        capture_data[32*s +: 32] = '0;
+    end
+  end
+
+  always_comb begin
+    read_meta = '0;
+    read_live = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      read_meta = read_meta | ({28{slice_bank[META_SLICE][b]}} & bank_read_meta[28*b +: 28]);
+      read_live = read_live | (slice_bank[META_SLICE][b] & bank_read_live[b]);
+    end
   end
 
   assign empty_sum = {1'b0, stage2_scale} + (stage2_format ? 9'd7 : 9'd0);
   assign empty_scale = (empty_sum > 9'd254) ? 8'd254 : empty_sum[7:0];
 
   always_comb begin
-    if (stage2_gap[2]) begin
-      capture_data = result_data;
+    if (slice_gap[META_SLICE][2]) begin
       capture_scale = result_scale;
       capture_count = result_count;
       capture_status = result_status;
-    end else if (stage2_gap[3]) begin
-      capture_data = written_data;
+    end else if (slice_gap[META_SLICE][3]) begin
       capture_scale = written_scale;
       capture_count = written_count;
       capture_status = written_status;
     end else if (read_live) begin
-      capture_data = read_data;
       capture_scale = read_meta[7:0];
       capture_count = read_meta[23:8];
       capture_status = read_meta[27:24];
     end else begin
-      capture_data = '0;
       capture_scale = empty_scale;
       capture_count = '0;
       capture_status = '0;

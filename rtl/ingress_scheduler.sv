@@ -32,6 +32,10 @@ module ingress_scheduler #(
   output logic [3:0]   read_enable,
   output logic [23:0]  read_row,
 
+  output logic         issue_valid,
+  output logic [1:0]   issue_bank,
+  output logic [3:2]   issue_gap,
+
   output logic         stage2_valid,
   output logic [3:0]   stage2_gap,
   output logic [7:0]   stage2_line,
@@ -235,6 +239,9 @@ module ingress_scheduler #(
   end
 
   assign issued_line = issued_line_select;
+  assign issue_valid = issue_any;
+  assign issue_bank = issued_line[1:0];
+  assign issue_gap = issued_gap[3:2];
 
   // BANK READS
   for (genvar b = 0; b < 4; b++) begin : g_read

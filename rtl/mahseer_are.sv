@@ -103,6 +103,9 @@ module mahseer_are #(
   logic         response_pop;
   logic [3:0]   read_enable;
   logic [23:0]  read_row;
+  logic         issue_valid;
+  logic [1:0]   issue_bank;
+  logic [3:2]   issue_gap;
   logic         stage2_valid;
   logic [3:0]   stage2_gap;
   logic [7:0]   stage2_line;
@@ -139,6 +142,9 @@ module mahseer_are #(
     .response_pop     (response_pop),
     .read_enable      (read_enable),
     .read_row         (read_row),
+    .issue_valid      (issue_valid),
+    .issue_bank       (issue_bank),
+    .issue_gap        (issue_gap),
     .stage2_valid     (stage2_valid),
     .stage2_gap       (stage2_gap),
     .stage2_line      (stage2_line),
@@ -185,6 +191,9 @@ module mahseer_are #(
     .port_reset             (port_reset),
     .logic_reset            (logic_reset),
     .scan_en                (scan_en),
+    .issue_valid            (issue_valid),
+    .issue_bank             (issue_bank),
+    .issue_gap              (issue_gap),
     .stage2_valid           (stage2_valid),
     .stage2_gap             (stage2_gap),
     .stage2_line            (stage2_line),

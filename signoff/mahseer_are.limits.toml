@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 64000
 
 [limits]
 ir_drop_pct = 3
@@ -77,3 +77,7 @@ min = 92
 [[goal]]
 figure = "bench_completion_latency_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 45350
