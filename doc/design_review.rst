@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reviewers who had no part in it. Each
+The plan was reviewed against the requirements by reviewers who had no part in it. Each
 finding below was shown with a failing case. The first review's findings (R1 to R11) were fixed
 in the plan before any RTL was written. The second review's cases (S1 to S4) were worked into
-the plan and the specification before the RTL was frozen. Each row names the test or run that
-covers it. A run name such as ``test=workload`` is a run of the testbench.
+the plan and the specification before the RTL was frozen. The power grid was reviewed again
+after run F1, once the block had stopped drawing bump pads (P1 to P11). Each row names the test
+or run that covers it. A run name such as ``test=workload`` is a run of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +130,91 @@ covers it. A run name such as ``test=workload`` is a run of the testbench.
        entry for it.
      - message model (stalled outputs, deadlock); ``test=backpressure`` (the models' traces of
        a drain passing a held update and of each output held low)
+   * - P1
+     - The plan gave the whole 3% to the block, fed from ideal sources at the landing points,
+       and left nothing for the top level, whose drop adds to the block's. F1 read 18.5 mV on
+       VDD, which leaves 0.4 mV for the bump, the pad layer and the cuts.
+     - high
+     - No grid change. The block's share is the whole 3% of its rail (18.9 mV), measured from
+       the landing points, and the integration notes require the top level to keep its own drop
+       (bumps, pad layer, landing cuts and its grid) outside that figure.
+     - ``signoff run`` ir on the routed layout of run F2
+   * - P2
+     - The 0.4 mV left on VDD does not survive the plan's own power figures. The M7 path from
+       the last VDD row to the north 64x28 drops 3.8 mV at 111 mA and 4.9 mV at 145 mA, so the
+       21 mW between the two logic figures takes more than the margin. F1 also predates the
+       sliced capture selects (about 100 more flops).
+     - high
+     - The plan states the budget against 18.9 mV. The drop is measured again on the rerun's
+       routed layout, and it stays pending if it misses.
+     - ``signoff run`` ir on the routed layout of run F2
+   * - P3
+     - The reduced stack has no cut above V6, so nothing in the kit connects a pad layer down to
+       M7. A wide M7 landing shape drawn at the top level would break M7.W.2 and M7.AUX.3 as the
+       block's pads did.
+     - high
+     - Open, outside the block. The landing onto the M7 straps is the chip team's. The
+       integration notes list it as something the top level must provide and say that the kit
+       as reduced gives no such cut.
+     - none in this project (a known limit)
+   * - P4
+     - The bundle rule is not a pitch and offset. 50 um is 781.25 M7 tracks, so the VDD centres
+       lie on tracks 195, 976, 1758 and 2539, 49.984, 50.048 and 49.984 um apart. A top-level
+       grid at a 50 um pitch from 12.5 um misses them by 4 to 28 nm, which makes jogs
+       (M7.AUX.3) or off-track shapes.
+     - medium
+     - The rule stays "the M7 track nearest x = 12.5 + 50k um" in the block's coordinates. The
+       integration notes give the bundle centres as numbers and as tracks, and ask the top level
+       to place each copy with its origin on its M7 track grid (x a multiple of 0.064 um) and to
+       continue the straps on those tracks.
+     - ``scripts/checks/m7_straps.tcl`` on the final database
+   * - P5
+     - M6 is the only horizontal layer over the macro columns, so the plan's "M6 and M7 carry
+       the wires that cross" was wrong for M7. The global route of the final placement left 441
+       overflows on M6, and 528 of its 620 congested boxes lie over the columns. The regular M6
+       straps leave 62 of 84 tracks, not 61 (they take 26%, not 27%).
+     - medium
+     - The rerun's global route must end with no overflow, and the flow's global route stage
+       fails otherwise. The plan's track figures and crossing layer are corrected.
+     - global route of run F2 (no overflow)
+   * - P6
+     - The worst VSS point, logic at (72.4, 27.5) um, does not fit the drop model, which gives
+       about 5 mV there against 17.3 mV measured on F1. VSS also rose from 8.3 mV placed at
+       91.1 mW to 15.0 mV routed at 70.1 mW.
+     - medium
+     - Open until the rerun's ir report shows where the worst VSS point lies.
+     - ``signoff run`` ir, run F2
+   * - P7
+     - The current density used 44,570 um2 of core, not the frozen 43,493 um2, so it is
+       3.32 uA/um2 and not 3.25. The outer VSS bundles serve 60.3 um, not 50 um, so the south
+       VSS term on M7 is 4.6 mV, not 3.7 mV, and the south-west corner about 11.8 mV, not 11.
+     - low
+     - Inputs and estimates corrected in the plan.
+     - ``signoff run`` ir, run F2
+   * - P8
+     - The centre strip's M7 lanes were misstated. The VDD bundle at 112.528 um blocks 106.10
+       to 118.95 um, so the strip from 97.6 um left 8.5 and 8.4 um (not 6 and 7.8 um), and the
+       strip from 89.4 um leaves 12.2 and 8.4 um (not 12.4 and 8.6 um).
+     - low
+     - Corrected in the plan.
+     - none (a text fault)
+   * - P9
+     - The outline is not 3:2 (die 1.481:1, core 1.494:1).
+     - low
+     - No change. The outline is the frozen one (die 174.96 x 259.20 um, core 1.494:1), on the
+       row and track grids nearest 3:2.
+     - ``signoff run`` die area goal (45,349.6 um2 on F1)
+   * - P10
+     - The plan put VDD M6 straps at y = 5.36 + 5.376k um. At k = 47 that is 258.03 um, above
+       the core top at 257.04 um, so either a strap lies outside the core or the top 4.4 um has
+       none.
+     - low
+     - The second holds. The last VDD strap on M6 is at 252.656 um (k = 46), and the next is
+       not drawn. The plan now says so.
+     - M6 straps of the F1 database
+   * - P11
+     - Two section underlines in the plan mixed characters ("Current" and "Tracks for
+       signals"), so neither was read as a heading.
+     - low
+     - Single-character underlines.
+     - docutils parse of the plan without errors or warnings

@@ -44,7 +44,8 @@ foreach bottom $metadata_rows {
 # Rule, from the die origin: a VDD bundle is centred on the M7 track nearest
 # x = 12.5 + 50k um and a VSS bundle on the track nearest x = 37.5 + 50k um.
 # Each bundle has twenty 0.544 um straps at 0.64 um (10 tracks), 12.7 um in
-# all, so one 16 um bump pad covers its own rail's bundle and no other.
+# all. The kit allows no M7 wider than 0.64 um, so a bump lands on the
+# straps themselves and the block draws no pad.
 set bump_origin 12.5
 set bump_pitch 50.0
 set m7_offset 0.016
@@ -58,8 +59,8 @@ for {set site $bump_origin} {$site + $bundle_half <= $core_right} {set site [exp
   set centre [expr {$m7_offset + round(($site - $m7_offset) / $m7_pitch) * $m7_pitch}]
   if {$centre - $bundle_half < $core_left} continue
   set net [expr {round(($site - $bump_origin) / ($bump_pitch / 2)) % 2 == 0 ? "VDD" : "VSS"}]
-  lappend bundles [list $net $site $centre]
   set first [expr {$centre - ($bundle_straps - 1) * $strap_pitch / 2}]
+  lappend bundles [list $net $first]
   add_pdn_stripe -grid core -layer M7 -nets $net -width $strap_width -spacing [expr {$strap_pitch - $strap_width}] -pitch $strap_pitch \
     -number_of_straps $bundle_straps -offset [expr {$first - $core_left}]
 }
@@ -85,34 +86,25 @@ add_pdn_connect -grid metadata_macros -layers {M5 M6}
 
 pdngen
 
-# BUMP PADS
-# One array per rail at a 50 um pitch, the VSS array offset by half a pitch
-# in x and y: VDD pads at (12.5 + 50i, 12.5 + 50j) um, VSS at
-# (37.5 + 50i, 37.5 + 50j). A pad is drawn where it lies inside the core.
-set m7 [[ord::get_db_tech] findLayer M7]
-set pad_half 8.0
-set pads {}
+# LANDING POINTS
+# Bumps sit at (12.5 + 50i, 12.5 + 50j) um for VDD and (37.5 + 50i,
+# 37.5 + 50j) um for VSS. The top level lands each one through its own pad
+# layer on every strap of the bundle below it, so each site inside the core
+# gives one feed point per strap, for the drop analysis and for sign-off.
+set landing_file [open $flow_build/supply_landings.txt w]
+set sites 0
 foreach bundle $bundles {
-  lassign $bundle net site centre
+  lassign $bundle net first
   set first_row [expr {$net eq "VDD" ? $bump_origin : $bump_origin + $bump_pitch / 2}]
-  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  for {set row $first_row} {$row + $pad_half <= $core_top} {set row [expr {$row + $bump_pitch}]} {
-    if {$row - $pad_half < $core_bottom || $centre - $pad_half < $core_left || $centre + $pad_half > $core_right} continue
-    odb::dbSBox_create $swire $m7 \
-      [expr {round(($centre - $pad_half) * $dbu)}] [expr {round(($row - $pad_half) * $dbu)}] \
-      [expr {round(($centre + $pad_half) * $dbu)}] [expr {round(($row + $pad_half) * $dbu)}] STRIPE
-    lappend pads [list $net $centre $row]
+  for {set row $first_row} {$row <= $core_top} {set row [expr {$row + $bump_pitch}]} {
+    if {$row < $core_bottom} continue
+    incr sites
+    for {set strap 0} {$strap < $bundle_straps} {incr strap} {
+      puts $landing_file [format "%s M7 %.3f %.3f" $net [expr {$first + $strap * $strap_pitch}] $row]
+    }
   }
 }
-
-# The pad list is the supply's feed points, for the drop analysis here and
-# for sign-off's power sources.
-set pad_file [open $flow_build/bump_pads.txt w]
-foreach pad $pads {
-  lassign $pad net x y
-  puts $pad_file [format "%s M7 %.3f %.3f" $net $x $y]
-}
-close $pad_file
-puts "[llength $bundles] M7 bundles, [llength $pads] bump pads"
+close $landing_file
+puts "[llength $bundles] M7 bundles, $sites landing sites"
 
 write_db $::env(STAGE_OUTPUT)

@@ -64,18 +64,19 @@ foreach inst [$block getInsts] {
 }
 tee -file $reports/placed_power.rpt report_power
 
-# The bump pads are the only feed points: size 16 um at each pad centre.
+# The bump landings are the only feed points: one on each strap of a
+# bundle at each site, the width of a strap.
 set supply 0.63
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 foreach net {VDD VSS} {
   set sources [open $flow_build/reports/sources_$net.csv w]
-  set pads [open $flow_build/bump_pads.txt]
-  foreach line [split [string trim [read $pads]] "\n"] {
-    lassign $line pad_net layer x y
-    if {$pad_net eq $net} { puts $sources "$x,$y,16,[expr {$net eq "VDD" ? $supply : 0}]" }
+  set landings [open $flow_build/supply_landings.txt]
+  foreach line [split [string trim [read $landings]] "\n"] {
+    lassign $line landing_net layer x y
+    if {$landing_net eq $net} { puts $sources "$x,$y,0.544,[expr {$net eq "VDD" ? $supply : 0}]" }
   }
-  close $pads
+  close $landings
   close $sources
   tee -file $reports/placed_ir_$net.rpt [list analyze_power_grid -net $net -vsrc $reports/sources_$net.csv \
     -voltage_file $reports/placed_ir_$net.csv]

@@ -14,6 +14,14 @@ ROUTE_OPENROAD = $(OPENROAD_ENV) THREADS=$(ROUTE_THREADS) FUNC_SDC=$(FUNC_SDC) o
 
 .PHONY: flow-cts flow-route flow-eco flow-final flow-gds views scan-shift signoff-own signoff-own-cases
 
+# POWER SOURCES
+# Sign-off feeds each rail at the power stage's landing points, so the list
+# in signoff/ is rewritten whenever that stage runs.
+signoff/power_sources.toml: $(BUILD)/2_4_power.odb scripts/power_sources.py
+	$(PYTHON_EXE) scripts/power_sources.py $(BUILD)/supply_landings.txt $@
+
+signoff-run: signoff/power_sources.toml
+
 # CLOCK TREES, ROUTING AND ECO
 flow-cts: $(BUILD)/4_1_cts.odb
 flow-route: $(BUILD)/5_2_detail_route.odb
@@ -60,21 +68,155 @@ $(FINAL)/final.gds: $(FINAL)/final.def $(FINAL)/klayout.lyt
 	@! grep -Ei 'error|not found|could not' $(BUILD)/logs/6_gds.log
 
 # HAND-OFF VIEWS
-# One session for each corner, and one for the shift mode's constraints.
-views: $(VIEWS)/mahseer_are.lef $(VIEWS)/mahseer_are_SS.lib $(VIEWS)/mahseer_are_FF.lib $(VIEWS)/mahseer_are_shift.sdc
+# Every view is written from the final database, names the run (VIEW_RUN)
+# and the commit that wrote it, and is read back once. The models and the
+# abstract take one session for each corner, the shift constraints one more.
+VIEW_RUN ?= unnamed
+VIEW_COMMIT := $(shell git describe --always --dirty --abbrev=7 2>/dev/null || echo unknown)
+VIEW_STAMP = run $(VIEW_RUN), commit $(VIEW_COMMIT)
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+READBACK = $(VIEWS)/readback
 
-VIEW_RUN = STAGE_INPUT=$(FINAL)/final.odb VIEW_OUTPUT=$(VIEWS) PLATFORM_DIR=$(TECH) THREADS=$(THREADS) \
-	openroad -threads $(THREADS) -no_init -exit -no_splash
+VIEW_FILES = $(VIEWS)/mahseer_are.odb $(VIEWS)/mahseer_are.gds $(VIEWS)/mahseer_are.v $(VIEWS)/mahseer_are.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mahseer_are_$(corner).spef $(VIEWS)/mahseer_are_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/mahseer_are_$(mode).sdc)
+VIEW_READBACKS = $(addprefix $(READBACK)/,database.pass gds.pass netlist.pass lef.pass \
+	$(foreach corner,$(VIEW_CORNERS),spef_$(corner).pass liberty_$(corner).pass) \
+	$(foreach mode,$(VIEW_MODES),sdc_$(mode).pass))
 
-$(VIEWS)/mahseer_are_%.lib: $(FINAL)/final.odb $(FINAL)/parasitics/SS.spef flow/views.tcl
+.PHONY: views-cases
+
+views: $(VIEWS)/README $(VIEW_READBACKS)
+
+VIEW_SESSION = STAGE_INPUT=$(FINAL)/final.odb VIEW_OUTPUT=$(VIEWS) VIEW_RUN="$(VIEW_RUN)" VIEW_COMMIT=$(VIEW_COMMIT) \
+	PLATFORM_DIR=$(TECH) THREADS=$(THREADS) openroad -threads $(THREADS) -no_init -exit -no_splash
+
+$(VIEWS)/mahseer_are_%.lib: $(FINAL)/final.odb $(FINAL)/parasitics/%.spef flow/views.tcl $(FUNC_SDC) constraints/mahseer_are.sdc
+	@mkdir -p $(VIEWS) $(BUILD)/logs
 	VIEW_CORNER=$* VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) VIEW_SPEF=$(FINAL)/parasitics/$*.spef \
-		$(VIEW_RUN) -log $(BUILD)/logs/7_views_$*.log flow/views.tcl
+		$(VIEW_SESSION) -log $(BUILD)/logs/7_views_$*.log flow/views.tcl
 
-$(VIEWS)/mahseer_are.lef $(VIEWS)/mahseer_are_func.sdc: $(VIEWS)/mahseer_are_TT.lib
+$(VIEWS)/mahseer_are.lef $(VIEWS)/mahseer_are.odb $(VIEWS)/mahseer_are_func.sdc: $(VIEWS)/mahseer_are_TT.lib
 
-$(VIEWS)/mahseer_are_shift.sdc: $(FINAL)/final.odb $(FINAL)/parasitics/TT.spef flow/views.tcl $(SHIFT_SDC)
+$(VIEWS)/mahseer_are_shift.sdc: $(FINAL)/final.odb $(FINAL)/parasitics/TT.spef flow/views.tcl $(SHIFT_SDC) constraints/mahseer_are.sdc
+	@mkdir -p $(VIEWS) $(BUILD)/logs
 	VIEW_CORNER=TT VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC) VIEW_SPEF=$(FINAL)/parasitics/TT.spef \
-		$(VIEW_RUN) -log $(BUILD)/logs/7_views_shift.log flow/views.tcl
+		$(VIEW_SESSION) -log $(BUILD)/logs/7_views_shift.log flow/views.tcl
+
+$(VIEWS)/mahseer_are.gds: $(FINAL)/final.gds scripts/views/stamp_gds.py
+	@mkdir -p $(VIEWS)
+	$(PYTHON_EXE) scripts/views/stamp_gds.py $< $@ "mahseer_are $(VIEW_STAMP)"
+
+$(VIEWS)/mahseer_are.v: $(FINAL)/final.v
+	@mkdir -p $(VIEWS)
+	{ echo "// mahseer_are netlist, $(VIEW_STAMP)"; cat $<; } > $@
+
+# The comment goes after the first line, which must name the SPEF standard.
+$(VIEWS)/mahseer_are_%.spef: $(FINAL)/parasitics/%.spef
+	@mkdir -p $(VIEWS)
+	{ head -n 1 $<; echo "// mahseer_are at $*, $(VIEW_STAMP)"; tail -n +2 $<; } > $@
+
+$(VIEWS)/README: $(VIEW_FILES) scripts/views/record.tcl
+	tclsh scripts/views/record.tcl $(VIEWS) "$(VIEW_RUN)" $(VIEW_COMMIT)
+
+# READ-BACKS
+# A read-back keeps its stamp only when it passes, so that one that fails
+# or cannot run stops the target. The models are written without derates
+# and held against the block's own timing without them, so setup and hold
+# come from the same timer and data and must agree to 1 ps. The output
+# tables take the port wire as a lumped capacitance and lose the wire's
+# resistance, up to 7.2 ps on run F1, so clock-to-output has 10 ps: below
+# the 25 ps of a driving cell counted into the arcs and far below the step
+# between corners.
+VIEW_OUTLINE = 174.96 259.2
+VIEW_PINS = west:M4:348 east:M4:580 south:M5:121
+VIEW_STRAPS = VDD:M7:80 VSS:M7:60
+VIEW_LAYERS = M1 M2 M3 M4 M5 M6 M7
+VIEW_COMPARE_PINS = rx_upd_grad[0] rx_cpl_tag[0] drn_rsp_data[0] cfg_wdata[0]
+VIEW_CHECK_TOLERANCE = 1
+VIEW_OUTPUT_TOLERANCE = 10
+
+VIEW_TECH_LEF = $(TECH)/lef/asap7_tech_1x_201209.lef
+LAYOUT_READBACK = VIEW_STAMP="$(VIEW_STAMP)" VIEW_OUTLINE="$(VIEW_OUTLINE)" VIEW_PINS="$(VIEW_PINS)" \
+	VIEW_STRAPS="$(VIEW_STRAPS)" VIEW_LAYERS="$(VIEW_LAYERS)" $(CHECK_OPENROAD) scripts/views/layout_readback.tcl
+VIEW_STA = PLATFORM_DIR=$(TECH) sta -threads $(THREADS) -no_init -no_splash -exit
+NETLIST_READBACK = VIEW_NETLIST=$(VIEWS)/mahseer_are.v VIEW_STAMP="$(VIEW_STAMP)" $(VIEW_STA) scripts/views/netlist_readback.tcl
+LIBERTY_COMPARE = VIEW_PINS="$(VIEW_COMPARE_PINS)" VIEW_STAMP="$(VIEW_STAMP)" VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) \
+	VIEW_OUTPUT_TOLERANCE=$(VIEW_OUTPUT_TOLERANCE) $(VIEW_STA) scripts/views/liberty_compare.tcl
+
+# $(call readback,COMMAND,NAME): the command's log, its verdict, and the stamp on a pass.
+define readback
+	@mkdir -p $(READBACK)
+	@$(1) > $(READBACK)/$(2).log 2>&1; status=$$?; \
+		grep -E 'PASS|FAIL' $(READBACK)/$(2).log || tail -n 5 $(READBACK)/$(2).log; \
+		test $$status -eq 0 && grep -q 'PASS' $(READBACK)/$(2).log && ! grep -q 'FAIL' $(READBACK)/$(2).log
+	@touch $(READBACK)/$(2).pass
+endef
+
+$(READBACK)/database.pass: $(VIEWS)/mahseer_are.odb scripts/views/layout_readback.tcl
+	$(call readback,VIEW_DB=$< $(LAYOUT_READBACK),database)
+
+$(READBACK)/lef.pass: $(VIEWS)/mahseer_are.lef scripts/views/layout_readback.tcl
+	$(call readback,VIEW_LEF=$< VIEW_TECH_LEF=$(VIEW_TECH_LEF) $(LAYOUT_READBACK),lef)
+
+$(READBACK)/gds.pass: $(VIEWS)/mahseer_are.gds scripts/checks/gds_layers.py
+	$(call readback,$(PYTHON_EXE) scripts/checks/gds_layers.py $< $(TECH)/KLayout/asap7.lyt $(KIT_LYT),gds)
+
+$(READBACK)/netlist.pass: $(VIEWS)/mahseer_are.v $(BUILD)/reports/scan_chains_ordered.txt
+	$(call readback,PLATFORM_DIR=$(TECH) tclsh scripts/scan_shift/scan_shift.tcl $< $(BUILD)/reports/scan_chains_ordered.txt $(READBACK)/scan_shift,netlist)
+
+$(READBACK)/spef_%.pass: $(VIEWS)/mahseer_are_%.spef $(VIEWS)/mahseer_are.v scripts/views/netlist_readback.tcl
+	$(call readback,VIEW_CORNER=$* VIEW_SPEF=$< $(NETLIST_READBACK),spef_$*)
+
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+# so in shift mode the registers behind the gates, and the scan outputs they
+# drive, are untimed in it. Sign-off times them itself.
+$(READBACK)/sdc_func.pass: VIEW_UNTIMED_SETTING =
+$(READBACK)/sdc_shift.pass: VIEW_UNTIMED_SETTING = VIEW_UNTIMED=1
+
+$(READBACK)/sdc_%.pass: $(VIEWS)/mahseer_are_%.sdc $(VIEWS)/mahseer_are.v scripts/views/netlist_readback.tcl
+	$(call readback,VIEW_CORNER=TT VIEW_MODE=$* VIEW_SDC=$< $(VIEW_UNTIMED_SETTING) $(NETLIST_READBACK),sdc_$*)
+
+# The block's own timing at each corner, against which the model is held.
+.PRECIOUS: $(READBACK)/block_%.txt
+
+$(READBACK)/block_%.txt: $(VIEWS)/mahseer_are.odb $(VIEWS)/mahseer_are_%.spef scripts/views/block_timing.tcl $(FUNC_SDC) constraints/mahseer_are.sdc
+	@mkdir -p $(READBACK)
+	VIEW_CORNER=$* VIEW_DB=$(VIEWS)/mahseer_are.odb VIEW_SPEF=$(VIEWS)/mahseer_are_$*.spef VIEW_SDC=$(FUNC_SDC) \
+		VIEW_PINS="$(VIEW_COMPARE_PINS)" VIEW_FIGURES=$@.part PLATFORM_DIR=$(TECH) THREADS=$(THREADS) \
+		openroad -threads $(THREADS) -no_init -exit -no_splash -log $(READBACK)/block_$*.log scripts/views/block_timing.tcl
+	mv $@.part $@
+
+$(READBACK)/liberty_%.pass: $(VIEWS)/mahseer_are_%.lib $(READBACK)/block_%.txt scripts/views/liberty_compare.tcl
+	$(call readback,VIEW_CORNER=$* VIEW_LIB=$< VIEW_FIGURES=$(READBACK)/block_$*.txt VIEW_WORK=$(READBACK) \
+		VIEW_TABLE=$(READBACK)/liberty_$*.txt $(LIBERTY_COMPARE),liberty_$*)
+
+# BAD VIEWS
+# Each read-back must fail on a view with one planted fault, with the FAIL
+# line of that fault. The GDS and netlist checks have theirs in
+# signoff-own-cases.
+CASES = $(VIEWS)/cases
+
+views-cases: $(VIEW_FILES) $(READBACK)/block_SS.txt
+	@mkdir -p $(CASES)
+	VIEW_DB=$(FINAL)/final.odb $(EXPECT_FAIL) 'FAIL db_readback: .* names no run' $(LAYOUT_READBACK)
+	tclsh tests/cases/views/cover_pin.tcl $(VIEWS)/mahseer_are.lef $(CASES)/covered_pin.lef
+	VIEW_LEF=$(CASES)/covered_pin.lef VIEW_TECH_LEF=$(VIEW_TECH_LEF) \
+		$(EXPECT_FAIL) 'FAIL lef_readback: 1 signal pins have an obstruction on their access' $(LAYOUT_READBACK)
+	tclsh tests/cases/views/spef_net.tcl $(VIEWS)/mahseer_are_TT.spef $(CASES)/renamed_net.spef
+	VIEW_CORNER=TT VIEW_SPEF=$(CASES)/renamed_net.spef \
+		$(EXPECT_FAIL) 'FAIL spef_readback TT: [0-9]+ warnings from read_spef' $(NETLIST_READBACK)
+	tclsh tests/cases/views/sdc_pin.tcl $(VIEWS)/mahseer_are_func.sdc $(CASES)/missing_register.sdc
+	VIEW_CORNER=TT VIEW_MODE=func VIEW_SDC=$(CASES)/missing_register.sdc \
+		$(EXPECT_FAIL) 'FAIL sdc_readback func: read_sdc .* stopped: .* not found' $(NETLIST_READBACK)
+	tclsh tests/cases/views/liberty_arc.tcl shift $(VIEWS)/mahseer_are_SS.lib $(CASES)/shifted_arc.lib
+	VIEW_CORNER=SS VIEW_LIB=$(CASES)/shifted_arc.lib VIEW_FIGURES=$(READBACK)/block_SS.txt VIEW_WORK=$(CASES) \
+		VIEW_TABLE=$(CASES)/shifted_arc.txt $(EXPECT_FAIL) 'FAIL liberty_compare SS: 1 of [0-9]+ arcs differ' $(LIBERTY_COMPARE)
+	tclsh tests/cases/views/liberty_arc.tcl drop $(VIEWS)/mahseer_are_SS.lib $(CASES)/dropped_arc.lib
+	VIEW_CORNER=SS VIEW_LIB=$(CASES)/dropped_arc.lib VIEW_FIGURES=$(READBACK)/block_SS.txt VIEW_WORK=$(CASES) \
+		VIEW_TABLE=$(CASES)/dropped_arc.txt $(EXPECT_FAIL) 'FAIL liberty_compare SS: 1 of [0-9]+ arcs of the block are missing' \
+		$(LIBERTY_COMPARE)
 
 # SCAN SHIFT
 scan-shift: $(FINAL)/final.v $(BUILD)/reports/scan_chains_ordered.txt
@@ -119,6 +261,10 @@ signoff-own-cases: $(OWN_INPUTS)
 	CASE_INPUT=$(FINAL)/final.odb CASE_OUTPUT=$(CHECKS)/stray_strap.odb \
 		$(CHECK_OPENROAD) -log $(CHECKS)/strap_case.log tests/cases/checks/stray_m7_strap.tcl
 	CHECK_DB=$(CHECKS)/stray_strap.odb CHECK_NOTES=$(INTEGRATION_NOTES) $(EXPECT_FAIL) 'FAIL m7_straps: .* off the published grid' \
+		$(CHECK_OPENROAD) scripts/checks/m7_straps.tcl
+	CASE_INPUT=$(FINAL)/final.odb CASE_OUTPUT=$(CHECKS)/m7_pad.odb \
+		$(CHECK_OPENROAD) -log $(CHECKS)/pad_case.log tests/cases/checks/m7_pad.tcl
+	CHECK_DB=$(CHECKS)/m7_pad.odb CHECK_NOTES=$(INTEGRATION_NOTES) $(EXPECT_FAIL) 'FAIL m7_straps: .* wider than 0.640 um' \
 		$(CHECK_OPENROAD) scripts/checks/m7_straps.tcl
 	CASE_INPUT=$(BUILD)/2_1_floorplan.odb CASE_OUTPUT=$(CHECKS)/wide_floorplan.odb \
 		$(CHECK_OPENROAD) -log $(CHECKS)/floorplan_case.log tests/cases/checks/wide_floorplan.tcl
