@@ -2,6 +2,11 @@
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# CLOCK SLEW
+# The trees are built to this limit at SS, which leaves a clock pin about
+# 57 ps at TT against the specification's 60 ps there.
+set_max_transition -clock_path 80 [all_clocks]
+
 # PORT GROUPS
 set rx_inputs [get_ports {rx_upd_valid rx_upd_grad[*] rx_upd_scale[*] rx_upd_line[*] rx_upd_format rx_upd_tag[*] rx_cpl_ready}]
 set rx_outputs [get_ports {rx_upd_ready rx_cpl_valid rx_cpl_tag[*] rx_cpl_line[*] rx_cpl_count[*] rx_cpl_flag}]

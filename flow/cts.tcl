@@ -96,93 +96,73 @@ foreach entry $macro_pins {
 }
 global_connect
 
-# SCAN ORDER BY LEAF
-# Chain neighbours on different leaves, gated and free branches above all,
-# see up to 120 ps of skew, and hold repair would pay a buffer for nearly
-# every scan hop. Within each chain the clk flops of one leaf net now follow
-# each other, the leaves in the order in which the stitched chain first
-# reaches them. Every chain keeps its flops, its length and its ends.
-set stitched [open $flow_build/reports/scan_chains.txt]
-set chains {}
-set excluded_lines {}
-foreach line [split [read $stitched] "\n"] {
-  if {[regexp {^chain (\d+) } $line]} {
-    lappend chains [list $line {} {} {}]
-  } elseif {[regexp {^  (\S+) (clk|cfg_clk)$} $line -> name clock]} {
-    set chain [lindex $chains end]
-    lset chains end [expr {$clock eq "clk" ? 3 : 1}] [concat [lindex $chain [expr {$clock eq "clk" ? 3 : 1}]] [list $name]]
-  } elseif {[regexp {^  (\S+) \(lockup} $line -> name]} {
-    lset chains end 2 $line
-  } elseif {$line ne ""} {
-    lappend excluded_lines $line
-  }
-}
-close $stitched
-
-# A buffer that the placement repair put in front of a scan input alone
-# moves with that input, so that no buffer is left driving nothing.
-proc scan_input {input} {
-  while 1 {
-    set net [$input getNet]
-    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} { return $input }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $input }
-    set upstream [[$driver findITerm A] getNet]
-    if {$upstream eq "NULL" || [llength [$upstream getBTerms]] > 0} { return $input }
-    set input [$driver findITerm A]
-  }
-}
-
-set ordered [open $flow_build/reports/scan_chains_ordered.txt w]
-set index 0
-foreach chain $chains {
-  lassign $chain header register_flops lockup core_flops
-  set groups [dict create]
-  foreach name $core_flops {
-    set inst [$block findInst $name]
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
-  }
-  set first_si [[scan_input [[$block findInst [lindex $core_flops 0]] findITerm SI]] getNet]
-  set previous $first_si
-  set order {}
-  dict for {leaf members} $groups {
-    foreach inst $members {
-      set input [scan_input [$inst findITerm SI]]
-      $input disconnect
-      $input connect $previous
-      set previous [[$inst findITerm QN] getNet]
-      lappend order $inst
-    }
-  }
-
-  # The output port's buffer moves to the new last flop.
-  set port_net [[$block findBTerm scan_out\[$index\]] getNet]
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set port_input [scan_input [[$iterm getInst] findITerm A]]
-      $port_input disconnect
-      $port_input connect $previous
-    }
-  }
-
-  puts $ordered $header
-  foreach name $register_flops { puts $ordered "  $name cfg_clk" }
-  if {$lockup ne ""} { puts $ordered $lockup }
-  foreach inst $order { puts $ordered "  [$inst getName] clk" }
-  puts [format "chain %d: %d clk flops on %d leaves" $index [llength $order] [dict size $groups]]
-  incr index
-}
-foreach line $excluded_lines { puts $ordered $line }
-close $ordered
-
 # PROPAGATED CLOCKS
 # The port delays now count from the mean register arrival.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# LONG LEAVES
+# The gated trees of the ingress entries left leaf nets 115 to 130 um long
+# on the west band, with up to 98 ps of slew at SS against the 80 ps limit.
+# A leaf net (one that drives no buffer) longer than 50 um is split along
+# its longer side into equal groups of sinks, each with a copy of the leaf
+# buffer at its centre, fed from the same net as the original.
+set leaf_length 50.0
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set sinks {}
+      break
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} continue
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$width + $height <= $leaf_length} continue
+  set groups [expr {int(ceil(($width + $height) / $leaf_length))}]
+  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
+  set parent [[$driver findITerm A] getNet]
+  set size [expr {int(ceil([llength $sorted] / double($groups)))}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {[llength $members] == 0} continue
+    set index [incr ::leaf_copies]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$index]
+    set leaf [odb::dbNet_create $block clknet_split_$index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    set cx [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+  }
+  set first [lrange $sorted 0 [expr {$size - 1}]]
+  $driver setLocation [expr {round([tcl::mathop::+ {*}[lmap member $first {lindex $member 1}]] / double([llength $first]))}] \
+    [expr {round([tcl::mathop::+ {*}[lmap member $first {lindex $member 2}]] / double([llength $first]))}]
+  incr split
+}
+puts "split $split clock nets longer than $leaf_length um"
 detailed_placement
 estimate_parasitics -placement
 
@@ -227,6 +207,10 @@ estimate_parasitics -placement
 # arrive on average more than 12 ps before the mean of all registers gets
 # BUFx2 stages in front of its clock pin, about 18 ps each; one that arrives
 # more than 12 ps after it moves up the tree by one level. Four rounds.
+# The offsets are taken at both corners: a branch with long wires can sit
+# on the mean at SS and arrive late at FF, where hold is judged, so the
+# larger offset decides, and a gate early at one corner and late at the
+# other is left alone.
 proc gate_of {pin} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set net [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
@@ -245,21 +229,28 @@ proc gate_of {pin} {
 proc balance_gates {clock tolerance step} {
   set block [ord::get_db_block]
   set groups [dict create]
-  set sum 0.0
+  set slow_sum 0.0
+  set fast_sum 0.0
   set count 0
   foreach pin [all_registers -clock_pins -clock $clock] {
-    set arrival [get_property $pin arrival_max_rise]
-    set sum [expr {$sum + $arrival}]
+    set slow [get_property $pin arrival_max_rise]
+    set fast [get_property $pin arrival_min_rise]
+    set slow_sum [expr {$slow_sum + $slow}]
+    set fast_sum [expr {$fast_sum + $fast}]
     incr count
     set gate [gate_of $pin]
     if {$gate eq ""} continue
-    dict lappend groups [$gate getName] $arrival
+    dict lappend groups [$gate getName] [list $slow $fast]
   }
-  set mean [expr {$sum / $count}]
+  set slow_mean [expr {$slow_sum / $count}]
+  set fast_mean [expr {$fast_sum / $count}]
   set delayed 0
   set raised 0
   dict for {name arrivals} $groups {
-    set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+    set slow_offset [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals] - $slow_mean}]
+    set fast_offset [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals] - $fast_mean}]
+    if {$slow_offset * $fast_offset < 0 && min(abs($slow_offset), abs($fast_offset)) > $tolerance} continue
+    set offset [expr {abs($slow_offset) > abs($fast_offset) ? $slow_offset : $fast_offset}]
     set gate [$block findInst $name]
     set clock_pin [$gate findITerm CLK]
     if {$offset < -$tolerance} {
@@ -296,7 +287,8 @@ proc balance_gates {clock tolerance step} {
       incr raised
     }
   }
-  puts [format "gate balance %s: mean %.1f ps, %d gates delayed, %d raised" $clock $mean $delayed $raised]
+  puts [format "gate balance %s: mean %.1f ps at SS and %.1f ps at FF, %d gates delayed, %d raised" \
+    $clock $slow_mean $fast_mean $delayed $raised]
   return [expr {$delayed + $raised}]
 }
 
@@ -318,12 +310,132 @@ puts [format "worst clock-pin slew %.1f ps at %s" $worst $worst_pin]
 report_clock_skew -setup
 report_port_skew
 
+# SCAN ORDER BY LEAF
+# Chain neighbours on different leaves, gated and free branches above all,
+# see up to 120 ps of skew, and hold repair would pay a buffer for nearly
+# every scan hop. Within each chain the clk flops of one leaf net now follow
+# each other. The leaves go in bands of 10 ps of fast-corner arrival, the
+# latest band first, so that a hop between bands is captured before it is
+# launched; within a band each next leaf is the nearest one. Sorted by
+# arrival alone, the hops crossed the die and repair_design put 834
+# long-wire buffers on them. Every chain keeps its flops, its length and
+# its ends.
+set stitched [open $flow_build/reports/scan_chains.txt]
+set chains {}
+set excluded_lines {}
+foreach line [split [read $stitched] "\n"] {
+  if {[regexp {^chain (\d+) } $line]} {
+    lappend chains [list $line {} {} {}]
+  } elseif {[regexp {^  (\S+) (clk|cfg_clk)$} $line -> name clock]} {
+    set chain [lindex $chains end]
+    lset chains end [expr {$clock eq "clk" ? 3 : 1}] [concat [lindex $chain [expr {$clock eq "clk" ? 3 : 1}]] [list $name]]
+  } elseif {[regexp {^  (\S+) \(lockup} $line -> name]} {
+    lset chains end 2 $line
+  } elseif {$line ne ""} {
+    lappend excluded_lines $line
+  }
+}
+close $stitched
+
+# A buffer that the placement repair put in front of a scan input alone
+# moves with that input, so that no buffer is left driving nothing.
+proc scan_input {input} {
+  while 1 {
+    set net [$input getNet]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} { return $input }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $input }
+    set upstream [[$driver findITerm A] getNet]
+    if {$upstream eq "NULL" || [llength [$upstream getBTerms]] > 0} { return $input }
+    set input [$driver findITerm A]
+  }
+}
+
+set ordered [open $flow_build/reports/scan_chains_ordered.txt w]
+set index 0
+foreach chain $chains {
+  lassign $chain header register_flops lockup core_flops
+  set groups [dict create]
+  set bands [dict create]
+  foreach name $core_flops {
+    set inst [$block findInst $name]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {![dict exists $groups $leaf]} {
+      set arrival [get_property [get_pins [string map {\\ {}} "$name/CLK"]] arrival_min_rise]
+      dict lappend bands [expr {int(floor($arrival / 10.0))}] $leaf
+    }
+    dict lappend groups $leaf $inst
+  }
+  set first [$block findInst [lindex $core_flops 0]]
+  set first_si [[scan_input [$first findITerm SI]] getNet]
+  set previous $first_si
+  lassign [$first getLocation] here_x here_y
+  set order {}
+  set leaf_order {}
+  foreach band [lsort -integer -decreasing [dict keys $bands]] {
+    set left [dict get $bands $band]
+    while {[llength $left] > 0} {
+      set best 0
+      set best_distance -1
+      set position 0
+      foreach leaf $left {
+        lassign [[lindex [dict get $groups $leaf] 0] getLocation] x y
+        set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best_distance $distance
+          set best $position
+        }
+        incr position
+      }
+      set leaf [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend leaf_order $leaf
+      lassign [[lindex [dict get $groups $leaf] end] getLocation] here_x here_y
+    }
+  }
+  foreach leaf $leaf_order {
+    foreach inst [dict get $groups $leaf] {
+      set input [scan_input [$inst findITerm SI]]
+      $input disconnect
+      $input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      lappend order $inst
+    }
+  }
+
+  # The output port's buffer moves to the new last flop.
+  set port_net [[$block findBTerm scan_out\[$index\]] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set port_input [scan_input [[$iterm getInst] findITerm A]]
+      $port_input disconnect
+      $port_input connect $previous
+    }
+  }
+
+  puts $ordered $header
+  foreach name $register_flops { puts $ordered "  $name cfg_clk" }
+  if {$lockup ne ""} { puts $ordered $lockup }
+  foreach inst $order { puts $ordered "  [$inst getName] clk" }
+  puts [format "chain %d: %d clk flops on %d leaves" $index [llength $order] [dict size $groups]]
+  incr index
+}
+foreach line $excluded_lines { puts $ordered $line }
+close $ordered
+
+detailed_placement
+estimate_parasitics -placement
+
 # PORT REGISTER WINDOW
 # The gated branches leave some port registers up to 63 ps before the mean
 # arrival, against a window of 58.8 ps. Each leaf net gets one buffer in
 # front of its port registers that lie more than the window less a 15 ps
-# guard before the mean, the guard being for the routed clock wires. Late
-# ones cannot be helped by a buffer and are only counted.
+# guard before the mean, the guard being for the routed clock wires. A
+# port register as late as that moves from its leaf net to the net that
+# feeds the leaf buffer (run P1 at global route had one at +62.2 ps).
 set registers [port_registers]
 set guard 15.0
 set delayed 0
@@ -332,37 +444,49 @@ foreach clock [all_clocks] {
   set limit [expr {max(0.05 * [get_property $clock period], 30.0) - $guard}]
   lassign [mean_arrival $name] mean count
   set early [dict create]
-  set late 0
+  set late {}
   foreach pin [all_registers -clock_pins -clock $name] {
     if {![dict exists $registers [get_full_name $pin]]} continue
     set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
-    if {$offset > $limit} { incr late }
-    if {$offset >= -$limit} continue
-    dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    if {$offset > $limit} {
+      lappend late $pin
+    } elseif {$offset < -$limit} {
+      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    }
   }
   dict for {net pins} $early {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -buffer_name clkbuf_port_$delayed -net_name clknet_port_$delayed
     incr delayed
   }
-  puts [format "port window %s: %d leaf nets delayed, %d registers more than %.1f ps late" $name [dict size $early] $late $limit]
+  set raised 0
+  foreach pin $late {
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_name [get_lib_pins -of_objects $pin]]]
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set parent [[$driver findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $parent
+    incr raised
+  }
+  puts [format "port window %s: %d leaf nets delayed, %d of %d late registers raised (limit %.1f ps)" \
+    $name [dict size $early] $raised [llength $late] $limit]
 }
 detailed_placement
 estimate_parasitics -placement
 report_port_skew
 
 # REPAIR
-# Case analysis holds scan_en, and with it the SE pin of every scan flop, at
-# a constant, so repair_design passes that net by. The case is lifted for
-# the electrical repair alone and then set back to the functional value.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_signal_nets
 
-# Setup binds at the slow corner and hold at the fast one; the hold margin
-# covers the step from placement estimates to extracted wires.
+# Setup binds at the slow corner and hold at the fast one. The ECO stage
+# repairs hold again on extracted wires, so the margin here covers only
+# what global routing adds.
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_hold 5
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

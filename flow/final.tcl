@@ -5,18 +5,18 @@ file mkdir $final/parasitics
 set block [ord::get_db_block]
 
 # NAMES
-# The port buffers took their port's name (input_scan_in[3]_buffer), and
-# SPEF and netlist readers take those bare brackets for a bus index, so the
-# nets were left without parasitics. Such cells and inner nets lose them.
-set renamed 0
+# SPEF and netlist readers take a bare bracket in a name for a bus index and
+# drop the net, so no cell or inner net may carry one.
+set bracketed {}
 foreach object [concat [$block getNets] [$block getInsts]] {
   set name [$object getName]
   if {[string first "\\" $name] >= 0 || ![regexp {[][]} $name]} continue
   if {[string match *dbNet* $object] && [llength [$object getBTerms]] > 0} continue
-  $object rename [string map {[ _ ] _} $name]
-  incr renamed
+  lappend bracketed $name
 }
-puts "renamed $renamed nets and cells with bare brackets"
+if {[llength $bracketed] > 0} {
+  utl::error FLW 701 "[llength $bracketed] nets and cells have bare brackets in their names: [lrange $bracketed 0 4]"
+}
 
 # FILL
 # Fill and decap of both Vts, largest first. The placer matches the implant

@@ -16,25 +16,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CORE SIZE
+# TAPS
 # Taps are not placed yet. tapcell at 25 um placed two end caps a row and
 # about one tap cell per 130 um of row on this floorplan, so that is the estimate.
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 set row_height 0.27
 set tap_area [expr {0.108 * $row_height}]
-set tap_estimate 0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set core_area [expr {($cell_area + $macro_area + $tap_estimate) / $core_utilization}]
-  set core_width [expr {sqrt($core_area / $core_aspect_ratio)}]
-  set core_height [expr {$core_width * $core_aspect_ratio}]
-  set rows [expr {$core_height / $row_height}]
-  set tap_estimate [expr {$rows * (2 + $core_width / 130.0) * $tap_area}]
-}
-
-# Width on the site and M5 grid (0.432 um), height on the row and M4 grid (2.16 um).
-set core_width [expr {round($core_width / 0.432) * 0.432}]
-set core_height [expr {round($core_height / 2.16) * 2.16}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set rows [expr {$core_height / $row_height}]
+set tap_estimate [expr {$rows * (2 + $core_width / 130.0) * $tap_area}]
 
 puts [format "cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area $tap_estimate]
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \

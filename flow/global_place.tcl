@@ -14,8 +14,11 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || $port in {clk cfg_clk}} continue
   set loads [[$bterm getNet] getITerms]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  # A bus port's brackets would go into the new names bare, and extraction
+  # and power analysis then lose the net, so they become underscores.
+  set stem [string map {[ _ ] {}} $port]
   insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L \
-    -buffer_name input_${port}_buffer -net_name ${port}_buffered
+    -buffer_name input_${stem}_buffer -net_name ${stem}_buffered
 }
 
 # PLACEMENT

@@ -108,6 +108,54 @@ foreach bank {0 1 2 3} {
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# PIN-SIDE KEEP-OUT
+# The M4 pin edge of a 64x256 carries about 520 pins in 46.8 um, and with
+# cells up to the halo the router left 28 faults there after 15 rounds. On
+# the side that faces the centre strip the rows are cut back to twice the
+# halo, and a hard blockage keeps the placer out of the gap.
+set pin_keepout 4.32
+set keepouts {}
+foreach bank {0 1 2 3} {
+  foreach role {data_low data_high meta} {
+    set box [[dict get $macros $bank $role] getBBox]
+    set bottom [expr {[$box yMin] - $halo_dbu}]
+    set top [expr {[$box yMax] + $halo_dbu}]
+    if {[$box xMax] <= round($column_a_right * $dbu)} {
+      set left [$box xMax]
+      set right [expr {[$box xMax] + round($pin_keepout * $dbu)}]
+    } else {
+      set left [expr {[$box xMin] - round($pin_keepout * $dbu)}]
+      set right [$box xMin]
+    }
+    odb::dbBlockage_create $block $left $bottom $right $top
+    lappend keepouts [list $left $bottom $right $top]
+  }
+}
+
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_left [$box xMin]
+  set row_right [$box xMax]
+  foreach keepout $keepouts {
+    lassign $keepout left bottom right top
+    if {[$box yMax] <= $bottom || [$box yMin] >= $top || $row_right <= $left || $row_left >= $right} continue
+    if {$left <= $row_left} { set row_left $right }
+    if {$right >= $row_right} { set row_right $left }
+  }
+  if {$row_left == [$box xMin] && $row_right == [$box xMax]} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set first [expr {[$box xMin] + (($row_left - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+  set sites [expr {($row_right - $first) / $site_width}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $first $y $orient HORIZONTAL $sites $site_width
+  }
+}
+
 # CENTRE STRIP MOUTHS
 # Soft blockages between the 64x28 pairs keep global placement from packing
 # the strip's ends, where its buses and the south entries turn in.

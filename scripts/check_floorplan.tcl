@@ -204,6 +204,25 @@ foreach row [$block getRows] {
   }
 }
 result keepouts:rows [expr {[llength $row_faults] == 0}] "no row within 2 um of a macro: [lrange $row_faults 0 2]"
+
+# The pin edge, the side that faces the centre strip, keeps 4.3 um clear.
+set pin_keepout [expr {round(4.3 * [$block getDbUnitsPerMicron])}]
+set pin_faults {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  dict for {bank roles} $macros {
+    dict for {role inst} $roles {
+      set box [$inst getBBox]
+      if {[$row_box yMin] >= [$box yMax] || [$row_box yMax] <= [$box yMin]} continue
+      set strip_side [expr {[$inst getOrient] eq "MY" ? "east" : "west"}]
+      if {($strip_side eq "east" && [$row_box xMin] < [$box xMax] + $pin_keepout && [$row_box xMax] > [$box xMax]) ||
+          ($strip_side eq "west" && [$row_box xMax] > [$box xMin] - $pin_keepout && [$row_box xMin] < [$box xMin])} {
+        lappend pin_faults "[$row getName] within 4.3 um of the pin edge of [$inst getName]"
+      }
+    }
+  }
+}
+result keepouts:pin_edges [expr {[llength $pin_faults] == 0}] "no row within 4.3 um of a macro's pin edge: [lrange $pin_faults 0 2]"
 set mouths 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]

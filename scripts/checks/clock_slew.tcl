@@ -54,8 +54,7 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 if {[dict size $limits] == 0} {
-  puts "PASS clock_slew $label: the SDC sets no clock-path slew limit, so there is nothing to measure"
-  exit 0
+  fail "$::env(CHECK_SDC) sets no clock-path slew limit"
 }
 
 if {[catch {read_spef $::env(CHECK_SPEF)} message]} {
