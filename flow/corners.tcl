@@ -114,7 +114,7 @@ proc report_port_skew {} {
 # one drain leaf with a buffer 130 um from its registers (144 ps of clock
 # slew at TT), so the tree's nets are held untouched while it runs. scan_en
 # is released as well, because a constant net shows it no slew.
-proc repair_signal_nets {} {
+proc repair_signal_nets {args} {
   set clock_nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
@@ -122,7 +122,7 @@ proc repair_signal_nets {} {
     lappend clock_nets $net
   }
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design {*}$args
   set_case_analysis 0 [get_ports scan_en]
   foreach net $clock_nets { $net setDoNotTouch 0 }
 }
@@ -131,9 +131,9 @@ proc repair_signal_nets {} {
 # The kit's hold buffers (HB*xp67) sit behind the platform's ban on the
 # fractional drive strengths, and without them a macro data input took
 # three or four BUFx2. They are freed for hold repair alone.
-proc repair_hold {margin} {
+proc repair_hold {margin args} {
   set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$args
   set_dont_use $hold_cells
 }

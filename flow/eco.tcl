@@ -2,23 +2,47 @@ source flow/corners.tcl
 
 set block [ord::get_db_block]
 
-# EXTRACTED PARASITICS
-# The routed database is judged on the wires that the routing stage
-# extracted. Extraction here would drop the router's patches from the
-# database that this stage writes.
+# STEP TIMES AND FIGURES
+set step_start [clock seconds]
+
+proc step_done {step} {
+  global step_start
+  set now [clock seconds]
+  puts [format "ECO step %s: %d s" $step [expr {$now - $step_start}]]
+  set step_start $now
+}
+
+proc worst_slack {corner delay} {
+  set path [lindex [find_timing_paths -sort_by_slack -corner $corner -path_delay $delay] 0]
+  if {$path eq ""} { return 0.0 }
+  return [get_property $path slack]
+}
+
+proc report_figures {label} {
+  puts [format "%s: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF, %d slew violations" \
+    $label [worst_slack slow max] [worst_slack slow min] [worst_slack fast min] [sta::max_slew_violation_count]]
+}
+
+# PARASITICS
+# Global-route estimates read about 100 ps better than the extracted wires
+# on the routed database (setup +0.3 against -101.4 ps), so the extracted
+# file is read over them: every net that the repair leaves alone keeps its
+# extracted wires, and only new or changed nets are estimated, from the
+# incremental global route.
 set spef [file rootname $::env(STAGE_INPUT)].spef
+global_route -start_incremental
+estimate_parasitics -global_routing
 read_spef -corner slow $spef
 read_spef -corner fast $spef
-
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "routed: setup %.1f ps, hold %.1f ps" $setup $hold]
+report_figures routed
 report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+set setup [worst_slack slow max]
+set hold [expr {min([worst_slack slow min], [worst_slack fast min])}]
+step_done parasitics
 
 # ROUTING FAULTS
-# The routing stage stops after 15 rounds. The signal nets named in its last
-# report lose their wires and are routed again with the repair's nets.
+# The routing stage stops after 15 rounds. Signal nets left in its last
+# report call for a new route even when timing is met.
 set faults [dict create]
 set report $flow_build/reports/detail_route_drc.rpt
 if {![file exists $report]} {
@@ -36,94 +60,122 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 puts "routing faults: [dict size $faults] signal nets named in $report"
 
-# REPAIR ROUND
-# Only when the routed database misses: the changed cells are legalized in
-# place, every net on a new, moved or resized cell loses its wires, and those
-# nets alone are routed again. Extracted wires raised some fanout trees over
-# the slew limit (430 ps against 320), so the electrical repair runs first.
-if {$setup < 0 || $hold < 0 || [dict size $faults] > 0} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-
-  global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
-  repair_design
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0 -repair_tns 100
-  repair_timing -hold -hold_margin 5
-  detailed_placement
-  check_placement -verbose
-
-  # A new or changed cell can close off the pins of its neighbours to the
-  # wires left in place, and the router then stops on them (DRT-1231, seen
-  # on a scan input next to a new hold buffer). So every cell within 2 um
-  # of a changed one has its nets routed again as well.
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    lappend changed $inst
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set margin [expr {2 * $dbu}]
-  set bin [expr {10 * $dbu}]
-  set bins [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
-  }
-  set touched $faults
-  set neighbours 0
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set column [expr {[$box xMin] / $bin}]
-    set row [expr {[$box yMin] / $bin}]
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
-        if {![dict exists $bins $key]} continue
-        foreach other [dict get $bins $key] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin ||
-              [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
-          if {$other ne $inst} { incr neighbours }
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-          }
-        }
-      }
-    }
-  }
-  puts "ECO: [llength $changed] changed cells, $neighbours neighbours"
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  puts "ECO: [dict size $touched] nets to route again"
-  global_route -end_incremental
-  set eco_report $flow_build/reports/eco_drc.rpt
-  detailed_route \
-    -droute_end_iter 15 \
-    -output_drc $eco_report \
-    -verbose 1
-  set violations 0
-  if {[file exists $eco_report]} {
-    set handle [open $eco_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-  }
-  puts "ECO route: $violations violations left, see $eco_report"
-  write_db $::env(STAGE_OUTPUT)
-
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef [file rootname $::env(STAGE_OUTPUT)].spef
-  read_spef -corner slow [file rootname $::env(STAGE_OUTPUT)].spef
-  read_spef -corner fast [file rootname $::env(STAGE_OUTPUT)].spef
-  puts [format "after the ECO: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-} else {
+if {$setup >= 0 && $hold >= 0 && [dict size $faults] == 0} {
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
   file copy -force $spef [file rootname $::env(STAGE_OUTPUT)].spef
+  exit
 }
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# SLEW
+# Extracted wires raised some fanout trees over the slew limit (430 ps
+# against 320).
+repair_signal_nets -max_utilization 60 -verbose
+report_figures "slew repair"
+step_done "slew repair"
+
+# SETUP
+repair_timing -setup -setup_margin 0 -repair_tns 100 \
+  -max_iterations 2000 \
+  -max_utilization 60 \
+  -verbose
+report_figures "setup repair"
+report_tns
+step_done "setup repair"
+
+# HOLD
+# At most 1% of the cells as hold buffers; the misses are a few scan inputs.
+repair_hold 5 \
+  -max_passes 10 \
+  -max_buffer_percent 1 \
+  -max_utilization 60 \
+  -verbose
+report_figures "hold repair"
+step_done "hold repair"
+
+# LEGALIZE
+detailed_placement
+check_placement -verbose
+report_figures legalized
+step_done legalize
+
+# CHANGED CELLS
+set classes [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
+    if {![regexp {^[a-z_]+} $name class]} { set class other }
+    dict incr classes "new $class"
+    continue
+  }
+  lassign [dict get $before $name] location old_master
+  if {$old_master ne $master} {
+    dict incr classes resized
+  } elseif {$location ne [$inst getLocation]} {
+    dict incr classes moved
+  }
+}
+dict for {class count} $classes {
+  puts "ECO cells $class: $count"
+}
+
+# GUIDES
+global_route -end_incremental
+step_done "incremental global route"
+
+# WIRES
+# The router works over the whole block even when most wires are left.
+# With the wires kept on all but 8,930 nets, it stopped in its third pass
+# on two SI pins whose nets had kept theirs (DRT-1231), and a second start
+# with those two cleared was at 18,050 violations after four passes (3,464
+# in the routing stage). So every signal net is routed from its guide, as
+# in the routing stage. The wires go only once the incremental route has
+# closed: with 5,103 nets cleared before it, it spent over 20 minutes in
+# maze routing.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "ECO: $destroyed signal nets lose their wires"
+
+# ECO ROUTE
+set eco_report $flow_build/reports/eco_drc.rpt
+detailed_route \
+  -droute_end_iter 15 \
+  -output_drc $eco_report \
+  -drc_report_iter_step 5 \
+  -verbose 1
+step_done "ECO route"
+
+if {![design_is_routed]} {
+  utl::error FLW 603 "Nets are left unrouted after the ECO route."
+}
+set violations 0
+if {[file exists $eco_report]} {
+  set handle [open $eco_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "ECO route: $violations violations left, see $eco_report"
+
+report_design_area
+write_db $::env(STAGE_OUTPUT)
+
+# EXTRACTED TIMING
+# Extraction drops the router's patches, so it follows the write.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [file rootname $::env(STAGE_OUTPUT)].spef
+read_spef -corner slow [file rootname $::env(STAGE_OUTPUT)].spef
+read_spef -corner fast [file rootname $::env(STAGE_OUTPUT)].spef
+step_done extraction
+report_figures "after the ECO"
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
