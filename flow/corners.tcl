@@ -112,12 +112,32 @@ proc report_port_skew {} {
 # ELECTRICAL REPAIR OF SIGNAL NETS
 # repair_design treats a gated clock net as a long signal wire and split
 # one drain leaf with a buffer 130 um from its registers (144 ps of clock
-# slew at TT), so the tree's nets are held untouched while it runs. scan_en
+# slew at TT), so the tree's nets, walked from the clock ports through
+# buffers, inverters and gates, are held untouched while it runs. scan_en
 # is released as well, because a constant net shows it no slew.
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port {clk cfg_clk} { lappend queue [[$block findBTerm $port] getNet] }
+  set nets [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 proc repair_signal_nets {args} {
   set clock_nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+  foreach net [clock_nets] {
+    if {[$net isDoNotTouch]} continue
     $net setDoNotTouch 1
     lappend clock_nets $net
   }

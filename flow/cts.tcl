@@ -166,37 +166,85 @@ puts "split $split clock nets longer than $leaf_length um"
 detailed_placement
 estimate_parasitics -placement
 
-# DISTANT LEAVES
+# CLOCK DRIVERS
 # Small gated trees leave some buffers far from their flops (70 um on the
 # drain port's read clock, 88 ps of slew at the slow corner). Such a buffer
 # moves to the centre of its loads, so that its lightly loaded input net
-# carries the distance instead.
-set slew_target 55.0
-set moved 0
-foreach net [$block getNets] {
-  if {![string match clknet_* [$net getName]]} continue
-  set driver ""
-  set worst 0.0
-  set sum_x 0.0
-  set sum_y 0.0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      continue
+# carries the distance instead. A port or a clock gate cannot move, so it
+# gets a BUFx12f of its own beside it to drive its loads: in run F2 the clk
+# port reached its root buffer through a long wire (141 ps at SS) and ICGx1
+# cells drove their trees' first buffers 100 to 113 ps slow. The tree is
+# walked from the clock ports through buffers and gates, before the gated
+# branches are balanced.
+proc place_clock_drivers {target} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port {clk cfg_clk} { lappend queue [[$block findBTerm $port] getNet] }
+  set seen [dict create]
+  set moved 0
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver ""
+    set worst 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      }
+      set slew [get_property [get_pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
     }
-    set slew [get_property [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] slew_max]
-    set worst [expr {max($worst, $slew)}]
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr loads
+    if {$loads == 0 || $worst <= $target} continue
+    if {$driver ne "" && [string match clkbuf_* [$driver getName]] && ![dict exists $::pinned_clock_buffers [$driver getName]]} {
+      $driver setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+      incr moved
+    } elseif {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      if {$driver ne ""} {
+        lassign [$driver getLocation] x y
+      } else {
+        set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set index [incr ::drive_buffers]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_drive_$index]
+      set driven [odb::dbNet_create $block clknet_drive_$index]
+      $driven setSigType CLOCK
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $driven
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $driven
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      dict set ::pinned_clock_buffers [$buffer getName] 1
+      dict set seen [$driven getName] 1
+      incr moved
+    }
   }
-  if {$driver eq "" || $loads == 0 || $worst <= $slew_target || ![string match clkbuf_* [$driver getName]]} continue
-  $driver setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
-  incr moved
+  puts "$moved clock buffers moved to their loads or added beside their driver"
 }
-puts "moved $moved clock buffers to their loads"
+
+set ::pinned_clock_buffers [dict create]
+set ::drive_buffers 0
+place_clock_drivers 55.0
 detailed_placement
 estimate_parasitics -placement
 
