@@ -68,12 +68,6 @@ modes = ["func"]
 reason = "both resets assert asynchronously and pass through reset_sync in each domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "test_mode takes the reset synchronizers out of the reset paths, and the tester holds both resets high while it shifts"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_register_port.request_level*", "u_register_port.access_ack*"]
 reason = "the request level and the acknowledge level of the register-port handshake"
