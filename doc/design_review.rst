@@ -138,7 +138,8 @@ or run that covers it. A run name such as ``test=workload`` is a run of the test
      - No grid change. The block's share is the whole 3% of its rail (18.9 mV), measured from
        the landing points, and the integration notes require the top level to keep its own drop
        (bumps, pad layer, landing cuts and its grid) outside that figure.
-     - ``signoff run`` ir on the routed layout of run F2
+     - ``signoff run`` ir on the routed layout of run F2: VDD 16.9 mV (2.68%), VSS 16.8 mV
+       (2.66%), pass
    * - P2
      - The 0.4 mV left on VDD does not survive the plan's own power figures. The M7 path from
        the last VDD row to the north 64x28 drops 3.8 mV at 111 mA and 4.9 mV at 145 mA, so the
@@ -147,7 +148,8 @@ or run that covers it. A run name such as ``test=workload`` is a run of the test
      - high
      - The plan states the budget against 18.9 mV. The drop is measured again on the rerun's
        routed layout, and it stays pending if it misses.
-     - ``signoff run`` ir on the routed layout of run F2
+     - ``signoff run`` ir on the routed layout of run F2: VDD 16.9 mV at the bank 1 64x28, with
+       2.0 mV to spare, pass
    * - P3
      - The reduced stack has no cut above V6, so nothing in the kit connects a pad layer down to
        M7. A wide M7 landing shape drawn at the top level would break M7.W.2 and M7.AUX.3 as the
@@ -176,13 +178,14 @@ or run that covers it. A run name such as ``test=workload`` is a run of the test
      - medium
      - The rerun's global route must end with no overflow, and the flow's global route stage
        fails otherwise. The plan's track figures and crossing layer are corrected.
-     - global route of run F2 (no overflow)
+     - global route of run F2: no overflow on any layer
    * - P6
      - The worst VSS point, logic at (72.4, 27.5) um, does not fit the drop model, which gives
        about 5 mV there against 17.3 mV measured on F1. VSS also rose from 8.3 mV placed at
        91.1 mW to 15.0 mV routed at 70.1 mW.
      - medium
-     - Open until the rerun's ir report shows where the worst VSS point lies.
+     - Open. The rerun's ir report puts the worst VSS point in the same channel, at (72.0, 27.5)
+       um, 16.8 mV, within the limit; the cause of the gap to the model was not looked into.
      - ``signoff run`` ir, run F2
    * - P7
      - The current density used 44,570 um2 of core, not the frozen 43,493 um2, so it is

@@ -332,23 +332,17 @@ outputs they drive, untimed (13,538 endpoints in run F1). Sign-off times them it
 Known limits
 ------------
 
-The block is not signed off. The views of run F1 carry the misses of that run, each listed
-in the sign-off's pending list:
+The block is not signed off. Run F2 is the latest whole run, and its misses are each listed in
+the sign-off's pending list:
 
-- The kit's DRC finds 563 M7 bends and 24 M7 shapes over 640 nm, all at the 16 um bump pads,
-  which the next run drops for landings on the bundles, and one M2 corner spacing at a routing
-  fault.
-- The router left 28 faults at the pin edge of column A, 5 of them shorts, and 4 of those fail
-  LVS.
-- Setup at SS misses by 101.4 ps at 894 endpoints inside the block, on the fanout tree of the
-  line index into the accumulator's scale select.
-- Hold misses by 20 to 26 ps in both modes at one to five scan inputs.
-- The clock-pin slew at TT is 143.7 ps against 60 ps at ten drain registers.
-- 155 pins have more than 320 ps of slew at SS after extraction.
-- The 16 nets of the scan-in port buffers have no parasitics in the database, because their
-  names carry the port's brackets. The netlist and SPEF views annotate them.
-- Power and static IR drop were not measured on the layout, only estimated at placement
-  (2.51% and 1.31%).
+- Setup at SS misses by 78.0 ps at 360 endpoints inside the block, in the S4 forwarding loop
+  and the drain's clear path. TT and FF meet setup, and every port path meets its budget.
+- Hold misses by 6.6 to 9.2 ps at 2 to 11 endpoints into the drain response buffer.
+- 98 pins have more than 320 ps of slew at SS after extraction (worst 452 ps).
+- One register sees 74.5 ps of clock slew at TT against 60 ps, and 78 pins of the clock trees
+  exceed the SDC's 80 ps clock-path limit at SS.
 
-The ECO stage that repairs setup, hold and slew on the extracted wires has not finished a run,
-and none of the views above passed through it.
+Routing, LVS, the kit's DRC, parasitics, power and the IR drop (VDD 2.68%, VSS 2.66%) pass on
+F2. The ECO stage that repairs setup, hold and slew on the extracted wires has run on F2 but was
+not taken, because its reroute made timing worse. The views and the figures above that name run
+F1 were made on F1 and have not yet been written again from F2.

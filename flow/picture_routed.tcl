@@ -16,4 +16,4 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-save_image -area $area -width 900 $::env(PICTURE)
+save_image -area $area -width 520 $::env(PICTURE)

@@ -129,6 +129,52 @@ count is the detailed router's own violation count.
      - 0
      - 28 (router), 588 (kit deck)
      - 71,869, 22,610 um2
+   * - P5
+     - sliced capture selects, frozen outline, pin-side keep-out; tree stage of F1
+     - global route
+     - +0.1
+     - 0
+     - +4.9
+     - 0
+     -
+     - 22,419 um2
+   * - C4
+     - P5's placement, leaf nets split at 50 um, scan leaves in arrival bands, HB cells for hold
+     - clock trees
+     - +1.2
+     - 0
+     - +4.2
+     -
+     -
+     - 22,313 um2
+   * - F2
+     - C4 with the bundle landings (commit ea9e388), routed, filled and extracted; whole
+       ``signoff run`` (ECO not taken)
+     - GDS, sign-off
+     - -78.0
+     - -8,783
+     - -9.2 (FF)
+     - 0
+     - 0 (router), no kit-deck class beyond a stock block's
+     - 65,624, 22,333 um2
+   * - E1
+     - ECO stage on F2's routed database: repair, then every signal net rerouted (commit d14b927)
+     - ECO route, extracted
+     - -273.9
+     - -81,475
+     - -2.5 (FF)
+     -
+     - 14
+     -
+   * - C5
+     - F2's placement, a buffer beside each clock port and far-driving gate (commit 3eb4b7f)
+     - clock trees
+     - +1.5
+     - 0
+     - +4.5
+     -
+     -
+     - 22,287 um2
 
 Records:
 
@@ -137,4 +183,7 @@ Records:
 - `clock_tree.rst <clock_tree.rst>`_: C1 to C3, the scan shift, the global-route probe, R1 to R3
 - `verification.rst <verification.rst>`_: the bench, coverage, mutants and the protocol models
 - `signoff.rst <signoff.rst>`_: F1, the final database and the whole sign-off run
-- ``signoff.csv``: the main figures of F1, written by ``signoff run --record``
+- `wire_rc.rst <wire_rc.rst>`_: the flow's wire RC against F1's extraction
+- `views.rst <views.rst>`_: the hand-off views and their read-backs, on F1
+- `closure.rst <closure.rst>`_: F2, the misses of F1 by class, cause, fix and figures
+- ``signoff.csv``: the main figures of the last whole run, written by ``signoff run --record``

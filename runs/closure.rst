@@ -1,0 +1,234 @@
+Closure of F1's misses
+======================
+
+Run F1 ended ``SIGNOFF FAIL`` with nine checks failing. We sorted the misses into seven classes,
+fixed each at its cause and ran the whole flow again as run F2, from synthesis of the changed
+RTL to the final database (stages of commit ea9e388 up to routing). This record gives, for each
+class, the tool's own lines, the cause, the fix and the figures before and after.
+
+``signoff run signoff/mahseer_are.toml -j 6 --record`` on F2's routed database, 29 minutes::
+
+    SIGNOFF FAIL mahseer_are (not signed off): 18 passed; failed: crossings, routing, power,
+    ir, drc, lvs, parasitics; open: slack, clocks, electrical
+
+Routing, power, ir, drc, lvs and parasitics failed only because their pending rows from F1
+had nothing left to cover, and those rows are gone. Crossings failed on the shift-mode entry
+for the resets, which matched nothing once shift mode held both resets by case analysis. The
+entry was removed and ``signoff run --only crossings`` then passed on F2. What stays open is
+in ``signoff/pending``: setup at SS, hold at a few drain registers, signal slew, one register's
+clock slew at TT, and the project's own clock-slew script.
+
+F2 did not take the ECO stage. Its repair, on the routed database's extracted wires with
+estimates for the changed nets, went from -78.0 ps to +0.1 ps of setup, -9.2 to +4.6 ps of
+hold at FF and from 99 slew violations to none. The full reroute from the guides that followed
+took 92 minutes and left 14 violations, and its extraction read setup -273.9 ps and slews up
+to 1,214 ps (``load_slew12824/A``): some nets were routed far from what the estimates saw. The
+cause was not found in this run, so the final database is the routing stage's, filled and
+extracted, as in F1.
+
+Class 1: supply feed and the M7 rules
+-------------------------------------
+
+F1's kit DRC::
+
+    M7.AUX.3  563  (M7 may not bend)
+    M7.W.2     24  (M7 at most 640 nm wide)
+
+Cause: the power stage drew a solid 16 um single-rail M7 pad over each bump site, on top of
+the bundle's straps. Fix: the pads are gone. The bumps land through the chip's own pad layer on
+the block's bundles, and the power stage lists one landing point on each strap of the bundle
+under each site, 700 in all, which ``signoff/power_sources.toml`` takes as the sources. The
+strap rule is unchanged. The M7 check now measures every M7 shape against 640 nm and has a pad
+case. The plan's power section was reviewed again (design review rows P1 to P11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F1
+     - F2
+   * - M7.AUX.3, M7.W.2
+     - 563, 24
+     - 0, 0 (kit deck on 94 of the 468 windows that it samples)
+   * - drop VDD, VSS (limit 18.9 mV)
+     - not measured (power stopped); 15.9, 15.0 mV estimated with the pads
+     - 16.9 mV (2.68%) at the bank 1 64x28, 16.8 mV (2.66%) at (72.0, 27.5) um
+
+On F1's routing with the pads removed and the landing points as sources, OpenROAD's own
+analysis gave 18.5 mV VDD and 17.3 mV VSS, with the worst VDD point at the bank 1 64x28 at the
+north edge, 25 um beyond the last VDD landing row.
+
+Class 2: names with bare brackets
+---------------------------------
+
+F1's extraction::
+
+    [WARNING STA-1650] SS.spef line 4799026, net input_scan_in\[3\]_buffer757 not found.
+
+Cause: the placement stage named the buffers of input ports after the port, so the bus ports
+``scan_in[k]`` gave ``input_scan_in[3]_buffer``, whose bare brackets the SPEF reader takes for
+a bus index. Fix: the placement stage writes ``input_scan_in_3_buffer``, and the final stage
+fails on any bare bracket in a cell or inner net name instead of renaming. On F2 every net is annotated (sign-off parasitics passes), and power runs on the
+workload with 100% of 245,598 pins annotated (98.7 mW at SS).
+
+Class 3: setup at SS
+--------------------
+
+F1's worst group started at ``u_ingress.stage2_line[1:0]``, the bank select of the capture mux,
+through a four-level buffer tree of 39, 31, 53 and 65 loads from the west band into the centre
+strip. The accumulator now registers its own one-hot bank select and forwarding selects, one
+copy for each 32-bit slice of the line and one for the metadata, loaded with ``stage2_line``
+(plan, RTL freeze). Bench, coverage and mutants passed on the new RTL
+(``signoff run --only design,bench,coverage,mutants``: 16 of 16 bench items, 3 of 3 coverage
+items, 2 of 2 mutant items). Synthesis went from 63,956 to 61,880 cells, since a one-hot
+AND-OR costs less than a binary 4:1 mux.
+
+The wire RC correlation is in `wire_rc.rst <wire_rc.rst>`_. The platform's values read F1's
+global route 101 ps optimistic. Fitted values read it 56 ps pessimistic, and most of what is
+left is the clock trees, whose leaf nets route on M2 and M3. The fitted file is not yet sourced
+by the flow, and F2 ran on the platform's values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group at SS, extracted
+     - F1
+     - F2
+   * - from ``u_ingress.stage2_line[1:0]`` into the capture mux
+     - -101.4 ps
+     - not among the failing groups
+   * - S4 loop, ``operand4_data`` to ``operand4_data``
+     - hidden behind the group above
+     - -78.0 ps, 172 endpoints
+   * - S4 loop, ``operand4_data`` to ``write_data`` (R4)
+     - hidden
+     - -76.4 ps, 159 endpoints
+   * - S4 loop into the scale registers
+     - hidden
+     - -51.4 ps, 9 endpoints
+   * - ``u_drain.read_line`` to ``clear_pending``
+     - in the 894
+     - -26.1 ps, 4 endpoints
+   * - all of setup at SS
+     - -101.4 ps, 894 endpoints, TNS -22.0 ns
+     - -78.0 ps, 360 endpoints, TNS -8.8 ns
+   * - setup at TT and FF
+     - met
+     - met (+104.6 ps at TT)
+
+The S4 loop is the architecture's one-cycle forwarding loop (plan, Same-line forwarding). At
+global route it read +0.8 ps, so the estimate is still about 80 ps optimistic on it, which is
+the wire RC gap above.
+
+Class 4: hold and the hold buffers
+----------------------------------
+
+F1 had -20 to -26 ps at scan inputs of ``u_accumulate.written_count`` and 5,758 hold buffers
+from the tree stage alone (1,464 more at global route). Counted from F1's tree database by
+the load each buffer drives: 2,377 in chains of hold buffers, 1,956 before logic, 713 before
+scan inputs, 498 before macro inputs and 214 before register data pins.
+
+Causes and fixes:
+
+- The platform's ban on the fractional drive strengths also bars the kit's hold cells (HB1 to
+  HB4), so a macro data input, which needs about 50 ps at FF, took three or four BUFx2 in a
+  chain. Hold repair now runs with the HB cells freed, and for hold alone.
+- The repair margin was 15 ps at the tree on top of the 8 ps uncertainty. It is now 5 ps at the
+  tree and at global route, and the ECO repairs what extraction shows.
+- Scan hops between leaves went in the order of the stitched chain. The leaves now go in bands
+  of 10 ps of fast-corner arrival, latest first, so that a hop between bands is captured before
+  it is launched, and nearest first within a band. Sorting by arrival alone crossed the die and
+  cost 834 long-wire buffers (run P5), which the bands avoid (58 in run C4).
+- Gated branches are balanced at SS and FF together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold buffers, by what they drive
+     - F1, after the tree
+     - F2, after global route
+   * - chains of hold buffers
+     - 2,377
+     - 11
+   * - logic
+     - 1,956
+     - 1,063
+   * - scan inputs
+     - 713
+     - 308
+   * - macro inputs
+     - 498
+     - 62
+   * - register data pins
+     - 214
+     - 37
+   * - total
+     - 5,758
+     - 1,481
+
+Sign-off hold on F2: -6.6 ps at SS, -8.9 ps at TT and -9.2 ps at FF, at 2 to 11 endpoints
+from ``u_drain.read_id`` into the drain response buffer, in both modes (F1: -20 to -26 ps at
+scan inputs). The scan inputs of ``written_count`` no longer miss. The routed database holds
+the cells counted after global route, 1,481 hold buffers against 7,222 in F1.
+
+Class 5: clock slew
+-------------------
+
+F1's clocks check::
+
+    clock-pin slew 143.7 ps at TT against 60 ps, u_drain.read_min_count[3]
+
+Cause: repair_design took the drain's gated clock net for a long signal wire and put a
+BUFx16f (``wire11017``) 130 um from the registers. Fixes: the flow's electrical repair holds
+every clock net untouched; the tree stage splits leaf nets longer than 50 um into groups with a
+copy of their leaf buffer each (65 nets in F2, mostly the ingress entries' gated trees at up
+to 130 um); late port registers move up one level. The SDC sets a clock-path slew limit of
+80 ps, the value the tree is built to at SS, which leaves about 57 ps at TT. The project's
+clock-slew script now fails when the SDC sets no limit, and reads every pin of the clock trees.
+At the tree stage the worst clock pin went from 97.9 ps (run P5) to 62.4 ps at SS (run C4,
+placement estimates).
+
+Sign-off clocks on F2: one register over 60 ps at TT, 74.5 ps at
+``u_ingress.g_entry[1].payload[170]`` (F1: 143.7 ps at ten drain registers); port registers
+within 42.0 ps of the mean at SS against 58.8 ps. The project's clock-slew script fails on F2:
+78 pins of the trees over 80 ps at SS, 26 at TT and 20 at FF. The worst is the root buffer's
+input, 141.5 ps at SS behind 136 um of wire from the clk port, then the lanes' stage4 gates,
+whose ICGx1 drive their trees' first buffers at 100 to 113 ps, and the BUFx2 stages that the
+branch balance adds. The tree stage has since been changed to give a port or a gate whose
+loads see more than 55 ps a BUFx12f beside it (probe C5 on F2's placement: the root input
+145.1 to 105.6 ps at placement estimates, setup +1.5 ps, hold +4.5 ps, port registers within
+24.6 ps), but the lanes' stage4 gates were not caught, and no routed run has it yet.
+
+Class 6: routing faults
+-----------------------
+
+F1's router left 28 faults after 15 rounds, 5 of them shorts, mostly M3 against the M2 to M5
+via stacks of the grid in the centre strip at y = 108 to 143 um. The pin edge of each macro now
+keeps 4.32 um clear (twice the halo), with its rows cut and a hard blockage. The floorplan
+check tests it and has a case for it (``row_at_pin_edge``).
+
+F2's routing stage ended with 0 violations after 15 rounds (38,488 after the first, then
+12,958, 12,910, 3,769, 394), sign-off routing and lvs pass, and the kit's DRC has no class
+beyond a stock block's. The centre strip's cells moved off the pin edges into the strip.
+
+Class 7: electrical slew
+------------------------
+
+F1: 155 pins over 320 ps at SS, worst 428 ps. F2: 98 pins at SS, worst 452 ps at
+``g_bank[1].u_bank.live[61]/SI``, 16 at TT and 33 at FF. The capture-select change took the
+largest fanout tree away, but extraction still raises others over the limit, and the ECO's
+electrical repair, which cleared all of them on its estimates, went with the reroute that was
+not taken.
+
+Not done
+--------
+
+- The ECO stage's reroute, which made timing worse on F2; the stage is committed as it ran.
+- The wire RC in the flow (see the wire RC record), and with it an estimate that sees the S4
+  loop's -78 ps before routing.
+- The tree stage's change for the clock-path slew has not been through a routed run.
+- The DRC figures come from the kit deck on the windows that sign-off samples (94 of 468).
+- A clean ``make signoff`` from one commit: F2's stages up to routing are those of commit
+  ea9e388, and its final stage, views and sign-off ran from later commits. Those change no
+  step of the final stage (``flow/final.tcl`` is as in ea9e388; ``flow/corners.tcl`` gained
+  procedures that the final stage does not call).
