@@ -344,5 +344,7 @@ the sign-off's pending list:
 
 Routing, LVS, the kit's DRC, parasitics, power and the IR drop (VDD 2.68%, VSS 2.66%) pass on
 F2. The ECO stage that repairs setup, hold and slew on the extracted wires has run on F2 but was
-not taken, because its reroute made timing worse. The views and the figures above that name run
-F1 were made on F1 and have not yet been written again from F2.
+not taken, because its reroute made timing worse. The views were written again from F2 and
+read back, and all pass but the timing models, whose clock-to-output at ``drn_rsp_data[510]``
+and ``[509]`` is 10 to 14 ps earlier than the block's own timing. The figures above that name
+run F1 have not yet been taken again from F2.

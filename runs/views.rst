@@ -234,3 +234,27 @@ Not checked
 - The models cover functional mode only, hold no power or leakage, and their OCV and earliest
   clock-to-output gaps were measured at four pins.
 - The database read-back opens the file and checks its run, outline, pins and straps only.
+
+F2
+--
+
+``make views VIEW_RUN=F2`` on F2's final database wrote all seven views, stamped ``run F2,
+commit 3eb4b7f-dirty`` (the working tree held uncommitted records, no flow file differed), and
+``make -k views`` with that stamp ran every read-back::
+
+    PASS db_readback: ... outline 174.960 x 259.200 um; 1049 signal pins (west 348 on M4,
+         east 580 on M4, south 121 on M5); VDD 80 and VSS 60 straps on M7
+    PASS gds_layers: no shape on V7, M8, V8, M9, V9, Pad ...; highest metal M7
+    SCAN SHIFT PASS: 9230 bits compared over 8 chains
+    PASS lef_readback: ... SIZE 174.960 x 259.200; 1049 signal pins ..., each open from its edge
+    PASS spef_readback SS (and TT, FF): every loaded net of 65636 cells has parasitics
+    PASS sdc_readback func: ... 0 unconstrained endpoints
+    PASS sdc_readback shift: ... 13638 unconstrained endpoints
+    FAIL liberty_compare SS: 1 of 1453 arcs differ ..., first {drn_rsp_data[510] clk c2q_max -10.1 ps}
+    FAIL liberty_compare TT: 2 of 1453 arcs differ ..., {drn_rsp_data[510] clk c2q_max -12.2 ps}
+    FAIL liberty_compare FF: 2 of 1453 arcs differ ..., {drn_rsp_data[510] clk c2q_max -13.5 ps}
+
+The models' clock-to-output at drn_rsp_data[510] and [509] is 10 to 14 ps
+earlier than the block's own timing, against the 10 ps tolerance, so the model read-back fails
+on F2 and stands in the pending list. The cause is the one seen on F1 (7.2 ps there): the model
+takes the port wire as a lumped load. The tolerance is unchanged.

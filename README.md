@@ -75,7 +75,13 @@ The project's own scripts (`make signoff-own`) on F2:
 | clock-tree slew against the SDC's clock-path limit, each corner and mode | fail, 78 pins over at SS |
 | scan shift of the final netlist, 8 chains | 9,230 bits, 0 mismatches, pass |
 
-Each script fails on its bad input (`make signoff-own-cases`). OWN_CASES
+Each script fails on its bad input (`make signoff-own-cases`), and on F2 every case failed as
+it should, the clock-slew and scan-shift cases included.
+
+The hand-off views of F2 (`make views VIEW_RUN=F2`) were all written and read back. Every
+read-back passes except the timing models': at `drn_rsp_data[510]` and `[509]` their
+clock-to-output is 10.1 to 13.5 ps earlier than the block's own timing, over the 10 ps
+tolerance, so that read-back fails and stands in `signoff/pending` ([runs/views.rst](runs/views.rst)).
 
 ## RTL freeze
 
