@@ -15,11 +15,12 @@ update pins, ingress buffer and lanes, column A (mirrored), the 38 um centre str
 the east band with the drain port. M5 and M7 (pink) carry the strip's buses north to south, and
 M6 (blue) crosses the macro columns.
 
-**The block is not signed off.** The whole `signoff run` on run F2 leaves five items open, each
-listed in `signoff/pending` with its figure and cause: setup at SS misses by 78.0 ps in the S4
-forwarding loop, hold misses by up to 9.2 ps at a few drain registers, 98 signal pins exceed the
-slew limit at SS, one register sees 74.5 ps of clock slew at TT, and the project's own clock-slew
-script finds 78 tree pins over 80 ps at SS. Routing, LVS, the kit's DRC, parasitics, power and
+**The block is not signed off.** The whole `signoff run` on run F2 leaves four items open, and
+the project's own scripts two more, each listed in `signoff/pending` with its figure and cause:
+setup at SS misses by 78.0 ps in the S4 forwarding loop, hold misses by up to 9.2 ps at a few
+drain registers, 98 signal pins exceed the slew limit at SS, one register sees 74.5 ps of clock
+slew at TT, the clock-slew script finds 78 tree pins over 80 ps at SS, and the timing models'
+read-back finds two outputs 10 to 14 ps off. Routing, LVS, the kit's DRC, parasitics, power and
 the IR drop pass.
 
 ## Targets and results
