@@ -22,9 +22,13 @@ F2 did not take the ECO stage. Its repair, on the routed database's extracted wi
 estimates for the changed nets, went from -78.0 ps to +0.1 ps of setup, -9.2 to +4.6 ps of
 hold at FF and from 99 slew violations to none. The full reroute from the guides that followed
 took 92 minutes and left 14 violations, and its extraction read setup -273.9 ps and slews up
-to 1,214 ps (``load_slew12824/A``): some nets were routed far from what the estimates saw. The
-cause was not found in this run, so the final database is the routing stage's, filled and
-extracted, as in F1.
+to 1,214 ps (``load_slew12824/A``). One of those nets, ``net8618`` from ``place8619`` up the
+centre strip to ``place8618`` (about 100 um), extracted at 66.4 fF and 11.3 kohm after the
+reroute against 29.6 fF and 3.1 kohm in the routing stage, on 117 resistor segments against 54:
+the reroute took much longer and thinner paths than the routing stage did from the same
+placement. Why it did so (its guides after the incremental global route, or its layer choice)
+was not found in this run, so the final database is the routing stage's, filled and extracted,
+as in F1.
 
 Class 1: supply feed and the M7 rules
 -------------------------------------
