@@ -98,7 +98,23 @@ report_figures "hold repair"
 step_done "hold repair"
 
 # LEGALIZE
+# Only new and resized cells move. With every cell free, legalization moved
+# 404 unchanged ones (0.27 um at the median), the incremental route took 89
+# of their nets around on M2 and M3 (153 guides where there had been 15),
+# and after the route they had four to eight times the resistance and up
+# to 850 ps of slew.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 report_figures legalized
 step_done legalize
