@@ -22,14 +22,31 @@ foreach corner {slow fast} code {SS FF} {
 
 read_db $::env(STAGE_INPUT)
 
-# Every stage after the tree reads the SDC with the tree built, so that port
-# delays count from the registers' mean arrival; the tree stage sets 0 first.
+# Every stage after the tree times the ports from the registers' mean clock
+# arrival. The SDC's helper picks the register pin that stands for the mean
+# when the SDC is read, so a pick made before the stage has its parasitics
+# is off once they are loaded: in a tree probe the pick, made on the bare
+# tree, stood 72 ps before the mean of the wired tree, and hold repair
+# buffered the input paths for it. So a stage first reads the SDC against
+# the clock edges, loads its parasitics, and then calls read_constraints
+# with the command that loads them, which it runs again because a load set
+# after the parasitics is timed wrongly until they are loaded again. The
+# tree stage sets the flag to 0 first.
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 1
 }
+set ::after_tree $::clock_tree_built
+set ::clock_tree_built 0
 read_sdc $::env(FUNC_SDC)
-if {$::clock_tree_built} {
+if {$::after_tree} {
   set_propagated_clock [all_clocks]
+}
+
+proc read_constraints {parasitics} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  uplevel #0 $parasitics
 }
 
 # The platform's clock wire estimate (51 ohm/um) is for a thin layer; the

@@ -98,11 +98,9 @@ global_connect
 
 # PROPAGATED CLOCKS
 # The port delays now count from the mean register arrival.
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
+read_constraints {estimate_parasitics -placement}
 
 # LONG LEAVES
 # The gated trees of the ingress entries left leaf nets 115 to 130 um long
@@ -175,9 +173,17 @@ estimate_parasitics -placement
 # port reached its root buffer through a long wire (141 ps at SS) and ICGx1
 # cells drove their trees' first buffers 100 to 113 ps slow. The tree is
 # walked from the clock ports through buffers and gates, before the gated
-# branches are balanced.
-proc place_clock_drivers {target} {
+# branches are balanced. A buffer moved to its loads lengthens its own input
+# net, and in the tree stage of commit 3eb4b7f the lanes' stage4 gates were
+# left driving such nets (121 to 131 ps at SS on estimates), so the tree is
+# walked twice more after legalization, adding buffers but moving none:
+# with moves in every pass the far branches came later and a port register
+# stood 54 ps after the mean, against 25 ps. A buffer of our own that is
+# still slow gets a repeater half way to its loads: the clk port's 140 um
+# to the root read 106 ps with one BUFx12f.
+proc place_clock_drivers {target moves} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set queue {}
   foreach port {clk cfg_clk} { lappend queue [[$block findBTerm $port] getNet] }
   set seen [dict create]
@@ -210,16 +216,26 @@ proc place_clock_drivers {target} {
       incr loads
     }
     if {$loads == 0 || $worst <= $target} continue
+    set centre_x [expr {round($sum_x / $loads)}]
+    set centre_y [expr {round($sum_y / $loads)}]
     if {$driver ne "" && [string match clkbuf_* [$driver getName]] && ![dict exists $::pinned_clock_buffers [$driver getName]]} {
-      $driver setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
-      incr moved
-    } elseif {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      if {$moves} {
+        $driver setLocation $centre_x $centre_y
+        incr moved
+      }
+    } elseif {$driver eq "" || [string match ICG* [[$driver getMaster] getName]] || [dict exists $::pinned_clock_buffers [$driver getName]]} {
       if {$driver ne ""} {
         lassign [$driver getLocation] x y
       } else {
         set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      # A buffer of our own that is still slow drives a long wire to loads
+      # that lie together: a repeater halves it.
+      if {$driver ne "" && [dict exists $::pinned_clock_buffers [$driver getName]]} {
+        set x [expr {($x + $centre_x) / 2}]
+        set y [expr {($y + $centre_y) / 2}]
       }
       set index [incr ::drive_buffers]
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_drive_$index]
@@ -240,13 +256,17 @@ proc place_clock_drivers {target} {
     }
   }
   puts "$moved clock buffers moved to their loads or added beside their driver"
+  return $moved
 }
 
 set ::pinned_clock_buffers [dict create]
 set ::drive_buffers 0
-place_clock_drivers 55.0
-detailed_placement
-estimate_parasitics -placement
+for {set pass 0} {$pass < 3} {incr pass} {
+  set changed [place_clock_drivers 55.0 [expr {$pass == 0}]]
+  detailed_placement
+  estimate_parasitics -placement
+  if {$changed == 0} break
+}
 
 # GATED BRANCH BALANCE
 # The builder hangs the small gates (34 and 48 registers) anywhere from 253
@@ -507,9 +527,26 @@ foreach clock [all_clocks] {
       -buffer_name clkbuf_port_$delayed -net_name clknet_port_$delayed
     incr delayed
   }
+  # Only a lone late register moves up: a leaf with more of them is a late
+  # branch, and moving them all loads the upper net instead (61 registers
+  # on one trunk net read 189 ps of slew at SS in a probe). Hanging such a
+  # leaf's buffer one level up instead made its registers later still, from
+  # +48 to +58 ps, since the upper net then drove one more long branch.
+  set late_by_leaf [dict create]
+  foreach pin $late {
+    dict lappend late_by_leaf [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set late {}
+  dict for {leaf pins} $late_by_leaf {
+    if {[llength $pins] <= 2} {
+      lappend late {*}$pins
+      continue
+    }
+    puts [format "port window %s: leaf %s has %d late port registers, left in place" $name $leaf [llength $pins]]
+  }
   set raised 0
   foreach pin $late {
-    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_name [get_lib_pins -of_objects $pin]]]
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [lindex [split [get_full_name $pin] /] end]]
     set driver ""
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isOutputSignal]} { set driver [$other getInst] }
@@ -520,8 +557,8 @@ foreach clock [all_clocks] {
     $iterm connect $parent
     incr raised
   }
-  puts [format "port window %s: %d leaf nets delayed, %d of %d late registers raised (limit %.1f ps)" \
-    $name [dict size $early] $raised [llength $late] $limit]
+  puts [format "port window %s: %d leaf nets delayed, %d late registers raised (limit %.1f ps)" \
+    $name [dict size $early] $raised $limit]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -52,6 +52,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef [file rootname $::env(STAGE_OUTPUT)].spef
 read_spef -corner slow [file rootname $::env(STAGE_OUTPUT)].spef
 read_spef -corner fast [file rootname $::env(STAGE_OUTPUT)].spef
+set spef [file rootname $::env(STAGE_OUTPUT)].spef
+read_constraints "read_spef -corner slow $spef; read_spef -corner fast $spef"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -34,6 +34,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+read_constraints "read_spef -corner slow $spef; read_spef -corner fast $spef"
 report_figures routed
 report_tns
 set setup [worst_slack slow max]

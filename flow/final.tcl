@@ -53,6 +53,7 @@ foreach corner {SS TT FF} {
 }
 read_spef -corner slow $final/parasitics/SS.spef
 read_spef -corner fast $final/parasitics/FF.spef
+read_constraints "read_spef -corner slow $final/parasitics/SS.spef; read_spef -corner fast $final/parasitics/FF.spef"
 
 # FINAL REPORT
 report_design_area

@@ -31,6 +31,34 @@ if {[info exists ::env(GPL_ROUTABILITY)] && $::env(GPL_ROUTABILITY) eq "1"} {
   lappend placement_options -routability_driven
 }
 global_placement {*}$placement_options
+
+# PORT BUFFERS AT THEIR PINS
+# The placer pulls a port buffer toward its register. In run F2, 14 of 666
+# sat over 100 um from their pins (drn_rsp_data[510] 152 um), and a timing
+# model takes the wire between buffer and pin as a lumped load: its
+# clock-to-output read 13.5 ps early against the block's own timing. Each
+# port buffer now goes to the edge of the core beside its pin, and the
+# register side of the wire is left to the electrical repair.
+set core [$block getCoreArea]
+set pinned 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set bx [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set by [expr {min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $bx $by
+    incr pinned
+  }
+}
+puts "port buffers placed at their pins: $pinned"
 estimate_parasitics -placement
 
 report_design_area

@@ -30,6 +30,7 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $cong
 
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
+read_constraints {estimate_parasitics -global_routing}
 report_worst_slack -max
 report_worst_slack -min
 
