@@ -30,6 +30,15 @@ proc report_figures {label} {
 # extracted wires, and only new or changed nets are estimated, from the
 # incremental global route.
 set spef [file rootname $::env(STAGE_INPUT)].spef
+
+# The nets that the repair adds or changes are estimated from the
+# incremental global route. With the platform's wire values that estimate
+# read run F2's S4 loop 60 ps better than the reroute gave (+0.1 ps on
+# estimates, -59.6 ps extracted). The values fitted to F1's extraction
+# (runs/wire_rc.rst) are loaded instead: on data paths they read global
+# route 17 ps pessimistic, and the clock nets, where they are far off, keep
+# their extracted wires here.
+source flow/wire_rc.tcl
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_spef -corner slow $spef
@@ -98,6 +107,103 @@ repair_hold 5 \
 report_figures "hold repair"
 step_done "hold repair"
 
+# CLOCK LEAVES
+# The tree stage cuts a leaf net longer than 50 um into groups along its
+# longer side only, so a group can still reach far along the other one: in
+# run F2, clknet_split_53 held three registers at y = 15 to 20 um and one at
+# y = 109 um, whose clock pin read 74.5 ps at TT against 60 ps. The tree
+# builder's dummy loads (clkload*, a cell with its output open) also stay
+# where it dropped them, up to 65 um from their driver once the tree stage
+# has moved it (clkload164), and the tree stage's database holds 35 leaf
+# nets that span more than 50 um, up to 111 um. So each dummy load first
+# moves beside its driver, where it adds its pin but no wire. Then every
+# leaf net (driven by a buffer, driving no buffer but dummy loads and the
+# branch balance's delay stages) whose sinks span more than 50 um is halved
+# along its longer side until each part spans 50 um or less, and each part
+# but the one nearest the leaf buffer gets a copy of that buffer at its
+# centre, fed from the leaf buffer's own input net, as in the tree stage.
+# This comes after the repair: cells and nets changed outside the resizer
+# leave the timer's parasitics in a state that the resizer refuses
+# (EST-0104), so nothing is timed from here until the reroute has been
+# extracted, which measures these nets with the rest.
+set dummies 0
+foreach inst [$block getInsts] {
+  if {![string match clkload* [$inst getName]]} continue
+  set input [$inst findITerm A]
+  if {[$input getNet] eq "NULL"} continue
+  foreach iterm [[$input getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    $inst setLocation $x $y
+    incr dummies
+  }
+}
+puts "clock leaves: $dummies dummy loads moved beside their drivers"
+
+proc halve_sinks {sinks limit} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= $limit} { return [list $sinks] }
+  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [halve_sinks [lrange $sorted $half end] $limit]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set leaf_copies 0
+set leaves_cut 0
+foreach net [clock_nets] {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] && ![regexp {^(clkbuf_gate_|clkload)} [[$iterm getInst] getName]]} {
+      set sinks {}
+      break
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} continue
+  set parts [halve_sinks $sinks [expr {50 * $dbu}]]
+  if {[llength $parts] < 2} continue
+  incr leaves_cut
+  lassign [$driver getLocation] driver_x driver_y
+  set centres {}
+  foreach part $parts {
+    set cx [expr {round([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / double([llength $part]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / double([llength $part]))}]
+    lappend centres [list $cx $cy [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]]
+  }
+  set nearest 0
+  for {set i 1} {$i < [llength $centres]} {incr i} {
+    if {[lindex $centres $i 2] < [lindex $centres $nearest 2]} { set nearest $i }
+  }
+  set parent [[$driver findITerm A] getNet]
+  for {set i 0} {$i < [llength $parts]} {incr i} {
+    if {$i == $nearest} continue
+    set index [incr leaf_copies]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_$index]
+    set leaf [odb::dbNet_create $block clknet_eco_$index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf
+    foreach sink [lindex $parts $i] {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    $buffer setLocation [lindex $centres $i 0] [lindex $centres $i 1]
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "clock leaves: $leaves_cut leaf nets over 50 um cut, $leaf_copies leaf buffer copies"
+
 # LEGALIZE
 # Only new and resized cells move. With every cell free, legalization moved
 # 404 unchanged ones (0.27 um at the median), the incremental route took 89
@@ -108,7 +214,8 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+  lassign [dict get $before $name] location master
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -117,7 +224,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-report_figures legalized
 step_done legalize
 
 # CHANGED CELLS

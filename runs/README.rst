@@ -175,6 +175,44 @@ count is the detailed router's own violation count.
      -
      -
      - 22,287 um2
+   * - E2
+     - ECO stage on F2's routed database with unchanged cells locked around legalization
+       (commit b6e3462); every signal net rerouted in 73 minutes
+     - ECO route, extracted
+     - -59.6
+     - -2,044
+     - -2.6 (FF)
+     -
+     - 12
+     - 22,378 um2
+   * - P6
+     - F2's floorplan, every port buffer at its pin (commit 4fcbcbe)
+     - placement
+     - 0 (ideal clocks)
+     - 0
+     -
+     -
+     -
+     - 21,911 um2
+   * - C6
+     - P6, clock drivers moved in each of three passes, port reference picked on the bare tree
+     - clock trees
+     - +0.7
+     - 0
+     - -11.0
+     -
+     -
+     - 22,423 um2
+   * - C7
+     - P6, clock drivers moved in the first pass only, drive buffers and repeaters added in
+       two more, port reference picked after the parasitics (commit 4fcbcbe)
+     - clock trees
+     - +2.5
+     - 0
+     - +4.2
+     -
+     -
+     - 22,346 um2
 
 Records:
 

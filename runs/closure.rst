@@ -224,6 +224,104 @@ largest fanout tree away, but extraction still raises others over the limit, and
 electrical repair, which cleared all of them on its estimates, went with the reroute that was
 not taken.
 
+After F2
+--------
+
+ECO with unchanged cells locked (run E2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E1 lost timing because legalization moved 404 unchanged cells and the incremental route then
+took 89 of their nets around on M2 and M3. With unchanged cells locked around legalization
+(commit b6e3462) the ECO stage ran on F2's routed database in 103 minutes, 73 of them in the
+reroute. On its estimates the repair went from -78.0 to +0.1 ps of setup, from -9.2 to
++4.6 ps of hold at FF and from 99 slew violations to none, with 91 rebuffers, 91 wire
+buffers, 37 slew buffers, 48 hold buffers and 23 resized cells. Extracted after the reroute:
+setup -59.6 ps (TNS -2.0 ns, against -8.8 ns), hold -2.6 ps at FF, 18 slew violations of up
+to 336 ps, and 12 router violations left after 15 rounds. The reroute no longer detours, but
+the worst paths are still the S4 loop (``operand4_data[7]`` -59.6 ps), about 60 ps worse
+than the repair saw. The repair estimated its new nets with the platform's wire values, which
+read global route about 100 ps optimistic (wire RC record), so the stage now loads the fitted
+values of ``flow/wire_rc.tcl`` for them; the clock nets keep their extracted wires there.
+
+Tree stage
+~~~~~~~~~~
+
+F2's clock-slew misses at the root and the lanes' stage4 gates come from one step: the tree
+stage moved each buffer to the centre of its loads, which lengthens the buffer's own input
+net, and a port or an ICGx1 then drove that long net. C5 gave the port and the gates a
+BUFx12f of their own, but walked the tree once, before the moves had lengthened the gates'
+nets. The stage now walks the tree three times, with legalization and new estimates between:
+the first pass moves buffers, the other two only add a buffer beside a port or gate whose
+loads are slow, or a repeater half way to the loads of such a buffer that is still slow. On
+P6's placement, at SS on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - root buffer input
+     - lane 11's stage4 first buffer
+     - tree pins over 55 ps
+     - over 80 ps
+     - port registers from the mean
+     - setup, hold
+   * - previous stage (probe on P6)
+     - 105.6 ps
+     - 120.9 ps
+     - 348
+     - 49
+     - +24.7 ps
+     - +0.8, +3.8 ps
+   * - C6, moves in every pass
+     - 52.9 ps
+     - 22.8 ps
+     - 225
+     - 26
+     - +55.2 ps
+     - +0.7, -11.0 ps
+   * - C7, moves in the first pass only
+     - 52.9 ps
+     - 22.8 ps
+     - 343
+     - 44
+     - +29.4 ps
+     - +2.5, +4.2 ps
+
+Moving buffers in every pass took the most slews under the limit, but a far branch of the
+register tree (``clknet_leaf_0_clk_regs``, the receive-layer completion registers) came
+54 ps after the mean, against a window of 58.8 ps, and hanging that leaf one level higher
+made it later still. C7 keeps the port window, so the flow takes it. What stays over 80 ps
+on estimates is upper nets of the tree: two nets of the builder's own long-wire buffers
+(``wire11137``, loads 120 to 157 um away, 110 to 116 ps) and the accumulator's gated trees,
+whose second-level buffers drive 13 to 17 loads over 60 to 90 um (85 to 94 ps). Splitting the
+far loads of such a net onto a buffer of their own was tried and grouped loads that lie in
+different directions (197 ps), so it was dropped. A probe with the builder's
+``-distance_between_buffers 60`` had more slow pins (303) and was not taken.
+
+Two faults came out on the way. The port window's step for late registers called
+``get_lib_pins`` on a pin and failed as soon as a late register existed, which no earlier run
+had; and a late leaf's registers, all moved one level up, loaded an upper net with 61 clock
+pins (189 ps). Only a lone late register moves now.
+
+Port delays after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC's helper for the mean clock arrival picks, when the SDC is read, a register pin that
+stands for the mean. Every stage after the tree read the SDC before its parasitics, so the
+pick was made on the bare tree. In C6 the pick stood 72 ps before the mean of the wired tree,
+and the tree stage's hold repair buffered input paths for it (3,171 endpoints). The stages
+now read the SDC against the clock edges first, and again, with the reference, once their
+parasitics are loaded (``read_constraints`` in ``flow/corners.tcl``).
+
+Port buffers
+~~~~~~~~~~~~
+
+In F2, 14 of the 666 port buffers sat over 100 um from their pins, among them the buffers of
+``drn_rsp_data[510]`` (152 um) and ``[509]`` (135 um), whose clock-to-output the timing
+models read 10.1 to 13.5 ps early: a Liberty model takes the wire beyond the last cell as a
+lumped load. Placement now puts every port buffer at the core edge beside its pin, and on P6
+all 1,047 are within 20 um of their pins, with placement timing and displacement as before.
+
 Not done
 --------
 
