@@ -414,6 +414,13 @@ that arrives more than 12 ps late is moved up the tree by a level. Port register
 within 58.8 ps of the mean at every corner (5% of the period), so any that lie more than
 43.8 ps early get a buffer on their leaf net. The 15 ps guard is for the routed clock wires.
 
+Clock wires are kept short at both ends of the tree. Buffers move to the centre of their loads,
+and a port or a clock gate whose loads would see more than 55 ps at SS on estimates gets a
+BUFx12f beside it, with a repeater half way where that is still too slow. No leaf net is to
+span more than 50 um: the tree stage splits longer ones, and the ECO stage halves what is left
+and moves the tree builder's dummy loads beside their drivers. Every port buffer sits at the
+core edge beside its pin, so that the wire a timing model lumps into its output load is short.
+
 Test
 ----
 

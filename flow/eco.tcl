@@ -107,6 +107,22 @@ repair_hold 5 \
 report_figures "hold repair"
 step_done "hold repair"
 
+# SECOND ROUND
+# Short: in a trial of this stage on F2's routed database, hold repair took
+# setup from +2.1 to -7.5 ps on the estimates, and the setup repair left 8
+# slew violations.
+repair_signal_nets -max_utilization 60
+repair_timing -setup -setup_margin 0 -repair_tns 100 \
+  -max_iterations 500 \
+  -max_utilization 60
+repair_hold 5 \
+  -max_passes 5 \
+  -max_buffer_percent 1 \
+  -max_utilization 60
+report_figures "second round"
+report_tns
+step_done "second round"
+
 # CLOCK LEAVES
 # The tree stage cuts a leaf net longer than 50 um into groups along its
 # longer side only, so a group can still reach far along the other one: in

@@ -120,6 +120,19 @@ $(VIEWS)/mahseer_are_%.spef: $(FINAL)/parasitics/%.spef
 $(VIEWS)/README: $(VIEW_FILES) scripts/views/record.tcl
 	tclsh scripts/views/record.tcl $(VIEWS) "$(VIEW_RUN)" $(VIEW_COMMIT)
 
+# CLOCK ARRIVALS
+# The insertion delays and mean arrivals that the integration notes give,
+# one session a corner, from the final database and its parasitics.
+.PHONY: clock-arrivals
+clock-arrivals: $(foreach corner,$(VIEW_CORNERS),$(FINAL)/clock_arrivals_$(corner).txt)
+	cat $^
+
+$(FINAL)/clock_arrivals_%.txt: $(FINAL)/final.odb $(FINAL)/parasitics/%.spef scripts/views/clock_arrivals.tcl $(FUNC_SDC) constraints/mahseer_are.sdc
+	VIEW_CORNER=$* VIEW_DB=$(FINAL)/final.odb VIEW_SPEF=$(FINAL)/parasitics/$*.spef VIEW_SDC=$(FUNC_SDC) \
+		PLATFORM_DIR=$(TECH) THREADS=$(THREADS) openroad -threads $(THREADS) -no_init -exit -no_splash \
+		scripts/views/clock_arrivals.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+	grep '^ARRIVAL' $@.log > $@
+
 # READ-BACKS
 # A read-back keeps its stamp only when it passes, so that one that fails
 # or cannot run stops the target. The models are written without derates
