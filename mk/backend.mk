@@ -25,7 +25,7 @@ signoff-run: signoff/power_sources.toml
 # CLOCK TREES, ROUTING AND ECO
 flow-cts: $(BUILD)/4_1_cts.odb
 flow-route: $(BUILD)/5_2_detail_route.odb
-flow-eco: $(BUILD)/5_3_eco.odb
+flow-eco: $(BUILD)/5_4_route_fix.odb
 
 $(BUILD)/4_1_cts.odb: $(PLACED) flow/cts.tcl $(BACKEND_COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -40,13 +40,17 @@ $(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb flow/detail_route.t
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_detail_route.odb flow/eco.tcl flow/wire_rc.tcl $(BACKEND_COMMON)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_3_eco.log flow/eco.tcl
 
+# The faults that the ECO's reroute leaves are routed again alone.
+$(BUILD)/5_4_route_fix.odb: $(BUILD)/5_3_eco.odb flow/route_fix.tcl $(BACKEND_COMMON)
+	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_4_route_fix.log flow/route_fix.tcl
+
 # FINAL DATABASE AND GDS
 # KLayout resolves the LEF paths of its technology file from the DEF's
 # folder, so the file is written for that folder.
 flow-final: $(FINAL)/final.odb
 flow-gds: $(FINAL)/final.gds
 
-$(FINAL)/final.odb: $(BUILD)/5_3_eco.odb flow/final.tcl $(BACKEND_COMMON)
+$(FINAL)/final.odb: $(BUILD)/5_4_route_fix.odb flow/final.tcl $(BACKEND_COMMON)
 	@mkdir -p $(FINAL)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
 

@@ -243,6 +243,30 @@ than the repair saw. The repair estimated its new nets with the platform's wire 
 read global route about 100 ps optimistic (wire RC record), so the stage now loads the fitted
 values of ``flow/wire_rc.tcl`` for them; the clock nets keep their extracted wires there.
 
+ECO stage after E2
+~~~~~~~~~~~~~~~~~~
+
+Three changes followed E2 (commits 80b4b12 and 88fb300):
+
+- The new and changed nets are estimated with the fitted wire values of ``flow/wire_rc.tcl``
+  (generated from F1 by ``scripts/rc/correlate.tcl``), which read data paths 17 ps pessimistic
+  where the platform's read them about 100 ps optimistic. The clock nets keep their extracted
+  wires in this stage.
+- After the repair, every clock dummy load moves beside its driver and every leaf net that
+  spans more than 50 um is halved until each part spans 50 um or less, each part with a copy of
+  the leaf buffer fed from its input net (see the tree stage below for why such nets exist).
+  These edits come after the repair because cells and nets changed outside the resizer leave
+  parasitics that it refuses (EST-0104 in a first trial); nothing is timed after them until
+  the reroute is extracted.
+- A second, bounded round of slew, setup and hold repair follows the first.
+
+A trial of the stage of 80b4b12 on F2's routed database, stopped before the reroute, went from
+-78.0 to +2.1 ps of setup on its estimates, then to -7.5 ps after hold repair (hold +5.2 ps at
+FF), with 8 slew violations left; it moved 241 dummy loads and cut 31 leaf nets with 45 buffer
+copies, and the incremental route took 177 s. The second round was added for that. An ECO run
+on E2's own database stopped in its slew repair with RSZ-0074 (a global route that reached two
+of a net's three pins) and was not pursued.
+
 Tree stage
 ~~~~~~~~~~
 

@@ -1,0 +1,91 @@
+source flow/corners.tcl
+
+set block [ord::get_db_block]
+
+# ROUTING FAULTS LEFT BY THE ECO
+# The ECO stage reroutes every signal net and stops after 15 rounds. On F2's
+# routed database (run E2) it left 12 faults, shorts and spacing of M2 and M3
+# against the grid's vias in the centre strip, and so did the routing stage
+# of run F3 (15). Here only the signal nets named in the ECO's last report
+# lose their wires and are routed again, with every other wire kept, in at
+# most three starts: a net whose pin the router finds no access to
+# (DRT-1231) loses its wires too before the next start.
+set report $flow_build/reports/eco_drc.rpt
+if {![file exists $report]} {
+  utl::error FLW 801 "No report of the ECO route: $report."
+}
+set faults [dict create]
+set handle [open $report]
+foreach line [split [read $handle] "\n"] {
+  if {![regexp {^\s*srcs:} $line]} continue
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set faults $name $net
+  }
+}
+close $handle
+puts "route fix: [dict size $faults] signal nets named in $report"
+
+if {[dict size $faults] == 0} {
+  file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+  file copy -force [file rootname $::env(STAGE_INPUT)].spef [file rootname $::env(STAGE_OUTPUT)].spef
+  exit
+}
+
+proc clear_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+
+set fix_report $flow_build/reports/route_fix_drc.rpt
+clear_wires [dict values $faults]
+set routed 0
+for {set start 1} {$start <= 3 && !$routed} {incr start} {
+  if {[catch {
+    detailed_route \
+      -droute_end_iter 15 \
+      -output_drc $fix_report \
+      -verbose 1
+  } message]} {
+    if {![regexp {DRT-1231} $message] || ![regexp {pin (\S+)} $message -> pin_name]} {
+      utl::error FLW 802 "The route fix stopped: $message"
+    }
+    set pin [get_pins $pin_name]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    puts "route fix: start $start found no access to $pin_name, [$net getName] loses its wires too"
+    clear_wires [list $net]
+  } else {
+    set routed 1
+  }
+}
+if {!$routed} {
+  utl::error FLW 803 "The route fix did not finish in three starts."
+}
+if {![design_is_routed]} {
+  utl::error FLW 804 "Nets are left unrouted after the route fix."
+}
+set violations 0
+if {[file exists $fix_report]} {
+  set handle [open $fix_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "route fix: $violations violations left, see $fix_report"
+
+report_design_area
+write_db $::env(STAGE_OUTPUT)
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file rootname $::env(STAGE_OUTPUT)].spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+read_constraints "read_spef -corner slow $spef; read_spef -corner fast $spef"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
