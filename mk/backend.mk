@@ -137,6 +137,17 @@ $(FINAL)/clock_arrivals_%.txt: $(FINAL)/final.odb $(FINAL)/parasitics/%.spef scr
 		scripts/views/clock_arrivals.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
 	grep '^ARRIVAL' $@.log > $@
 
+# HOLD BUFFERS
+# The hold buffers of one stage's database, by what each drives, as the
+# closure record gives them: make hold-buffers HOLD_DB=build/flow/4_1_cts.odb.
+# It builds nothing: the database must exist.
+HOLD_DB ?= $(FINAL)/final.odb
+.PHONY: hold-buffers
+hold-buffers:
+	VIEW_DB=$(HOLD_DB) openroad -threads $(THREADS) -no_init -exit -no_splash scripts/views/hold_buffers.tcl \
+		> $(BUILD)/hold_buffers.log 2>&1 || { cat $(BUILD)/hold_buffers.log; exit 1; }
+	grep '^HOLD_BUFFERS' $(BUILD)/hold_buffers.log
+
 # READ-BACKS
 # A read-back keeps its stamp only when it passes, so that one that fails
 # or cannot run stops the target. The models are written without derates
