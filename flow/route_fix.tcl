@@ -16,15 +16,22 @@ if {![file exists $report]} {
 }
 set faults [dict create]
 set handle [open $report]
-foreach line [split [read $handle] "\n"] {
+set text [read $handle]
+close $handle
+set eco_violations [regexp -all -line {^\s*violation type:} $text]
+foreach line [split $text "\n"] {
   if {![regexp {^\s*srcs:} $line]} continue
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set faults $name $net
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+    if {$net eq "NULL"} {
+      puts "route fix: net $name of the report is not in the database, left as it is"
+      continue
+    }
+    if {[$net isSpecial]} continue
+    dict set faults [$net getName] $net
   }
 }
-close $handle
 puts "route fix: [dict size $faults] signal nets named in $report"
 
 if {[dict size $faults] == 0} {
@@ -72,7 +79,16 @@ if {[file exists $fix_report]} {
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 }
-puts "route fix: $violations violations left, see $fix_report"
+puts "route fix: $violations violations left, see $fix_report ($eco_violations after the ECO)"
+
+# The fix is taken only when it leaves fewer faults than the ECO did;
+# otherwise the ECO's database and parasitics go on unchanged.
+if {$violations >= $eco_violations} {
+  puts "route fix: not taken, the ECO's database goes on"
+  file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+  file copy -force [file rootname $::env(STAGE_INPUT)].spef [file rootname $::env(STAGE_OUTPUT)].spef
+  exit
+}
 
 report_design_area
 write_db $::env(STAGE_OUTPUT)
