@@ -213,6 +213,16 @@ count is the detailed router's own violation count.
      -
      -
      - 22,346 um2
+   * - F3
+     - C7 routed (commit 4fcbcbe); stopped in its ECO stage when the build machine was replaced,
+       and its databases were lost with it
+     - detailed routing, extracted
+     - -102.4
+     -
+     - -39.7 (SS)
+     -
+     - 15
+     -
 
 Records:
 

@@ -322,6 +322,46 @@ far loads of such a net onto a buffer of their own was tried and grouped loads t
 different directions (197 ps), so it was dropped. A probe with the builder's
 ``-distance_between_buffers 60`` had more slow pins (303) and was not taken.
 
+Probe C8 (after F3, on the same placement and from the same synthesis as F4) halves such
+nets instead: a clock net that drives buffers and whose loads span more than 60 um has its loads
+split at the median along the longer side, each half of two or more loads behind a BUFx12f of
+its own at the half's centre, and the halves are split again until each spans 60 um or less.
+This adds one or two levels to the long branches, where the earlier try added a buffer beside
+the far loads only. It added 216 buffers. On placement estimates, counted over every pin of both trees by
+``scripts/probes/tree_slew.tcl`` (the larger of SS and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - tree pins over 55 ps
+     - over 80 ps
+     - worst
+     - port registers from the mean, tree stage and global route
+     - setup, hold at global route
+     - hold buffers after the tree
+   * - F4 (as C7)
+     - 360
+     - 44
+     - 116.3 ps (``clkbuf_leaf_18_clk/A``)
+     - +29.4 ps, -28.4 ps
+     - 0.0, +2.9 ps
+     - 1,641
+   * - C8, long branches halved
+     - 30
+     - 9
+     - 84.5 ps (lane 5's stage3 gate)
+     - +45.7 ps, +58.5 ps
+     - +1.2, -3.0 ps
+     - 1,693
+
+The nine pins left are lanes' stage3 and stage4 gate clock pins and the BUFx2 stages of the
+gated-branch balance in front of them. The price is the port window: the long branches come
+later, the mean moves from 443.5 to 470.2 ps at global route, and a lane's ``stage3_invalid``
+register stands 58.5 ps after the mean against 58.8 ps, with no margin left for the routed
+wires. C8 is not in the flow yet; it needs the balance and the port window to take the added
+levels into account first.
+
 Two faults came out on the way. The port window's step for late registers called
 ``get_lib_pins`` on a pin and failed as soon as a late register existed, which no earlier run
 had; and a late leaf's registers, all moved one level up, loaded an upper net with 61 clock
