@@ -164,6 +164,12 @@ puts "split $split clock nets longer than $leaf_length um"
 detailed_placement
 estimate_parasitics -placement
 
+# Long branches above the leaves are halved only in probe C8 of the
+# closure record, which is not yet in the flow (see flow/cts_branches.tcl).
+if {[info exists ::env(CTS_BRANCH_LENGTH)] && $::env(CTS_BRANCH_LENGTH) ne ""} {
+  source flow/cts_branches.tcl
+}
+
 # CLOCK DRIVERS
 # Small gated trees leave some buffers far from their flops (70 um on the
 # drain port's read clock, 88 ps of slew at the slow corner). Such a buffer
