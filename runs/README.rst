@@ -223,6 +223,36 @@ count is the detailed router's own violation count.
      -
      - 15
      -
+   * - F4
+     - C7 from a clean build of commit ae4fd26: synthesis, placement, tree and routing again
+       on a new machine; up to routing every figure equals F3's
+     - detailed routing, extracted
+     - -102.4
+     - -15,401
+     - -39.7 (SS)
+     - 0
+     - 15
+     - 66,028, 22,375 um2
+   * - E3
+     - ECO stage of commit ae4fd26 on F4's routed database; stopped by hand in the first pass
+       of its reroute (41,421 violations), which could not finish in time for a sign-off
+     - ECO repair, estimates
+     - +1.1
+     -
+     - +8.2 (SS), +5.0 (FF)
+     -
+     -
+     -
+   * - F4n
+     - F4's routed database, filled and extracted without the ECO stage (final stage of
+       commit 4bee8a2); whole ``signoff run`` and own scripts at 4bee8a2, views at fff9c43
+     - GDS, sign-off
+     - -102.4
+     - -15,410
+     - -40.2 (SS), -29.3 (FF)
+     - 0
+     - 15 (router), no kit-deck class beyond a stock block's
+     - 66,028, 22,375 um2
 
 Records:
 
@@ -233,5 +263,5 @@ Records:
 - `signoff.rst <signoff.rst>`_: F1, the final database and the whole sign-off run
 - `wire_rc.rst <wire_rc.rst>`_: the flow's wire RC against F1's extraction
 - `views.rst <views.rst>`_: the hand-off views and their read-backs, on F1
-- `closure.rst <closure.rst>`_: F2, the misses of F1 by class, cause, fix and figures
+- `closure.rst <closure.rst>`_: F2 and F4n, the misses of F1 by class, cause, fix and figures
 - ``signoff.csv``: the main figures of the last whole run, written by ``signoff run --record``

@@ -386,15 +386,82 @@ models read 10.1 to 13.5 ps early: a Liberty model takes the wire beyond the las
 lumped load. Placement now puts every port buffer at the core edge beside its pin, and on P6
 all 1,047 are within 20 um of their pins, with placement timing and displacement as before.
 
+F4 and F4n
+----------
+
+The build machine was replaced while F3's ECO stage ran, and every database went with it. F4
+built everything again from commit ae4fd26 on the new machine, from synthesis to routing in
+3 h 44 min (4 threads, routing at 6). Every figure up to routing equals F3's: 21,911 um2
+placed, +2.5 and +4.2 ps after the tree, 0.0 and +2.9 ps at global route, 15 router
+violations and -102.4 ps of setup after extraction. The flow repeats exactly at its pinned
+thread counts.
+
+The ECO stage on F4's routed database (E3) repaired on its estimates as follows: slew
+violations 117 to 0, setup -100.3 to +1.1 ps, hold at SS -39.7 to +8.2 ps and at FF -28.9 to
++5.0 ps, with 110 rebuffers, 105 long-wire buffers, 60 slew buffers, 67 hold buffers and 81
+resized cells; it then moved 242 dummy loads and cut 32 leaf nets with 46 buffer copies. Its
+reroute of all 67,633 signal nets was at 41,421 violations after its first pass, which took
+about an hour with other runs on the machine. Routing F4 had taken 154 minutes, so the reroute, the
+route fix, the final stage and a whole sign-off run could not finish in the session; it was
+stopped, and F4's routed database went through the final stage without it as F4n.
+
+``signoff run`` on F4n: SIGNOFF FAIL, with routing and LVS failing and slack, clocks and
+electrical open. Against F2, the last whole run before it (both without the ECO stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - F2
+     - F4n
+   * - setup at SS
+     - -78.0 ps, 360 endpoints, TNS -8.8 ns
+     - -102.4 ps, 475 endpoints, TNS -15.4 ns (TT +87.2 ps, FF +146.5 ps)
+   * - hold
+     - -6.6 (SS) to -9.2 ps (FF), drain response buffer
+     - -40.2 (SS), -31.9 (TT), -29.3 ps (FF), 3 to 20 endpoints, worst from ``scan_in[6]``
+       to ``g_lane[14].u_lane.addend[20]/SI``
+   * - signal slew over 320 ps, SS / TT / FF
+     - 98 / 16 / 33 (worst 452 ps)
+     - 117 / 36 / 50 (worst 374.5 ps)
+   * - clock-pin slew at TT (60 ps)
+     - 74.5 ps at ``u_ingress.g_entry[1].payload[170]``
+     - 75.3 ps at the same register
+   * - clock-tree pins over 80 ps, SS / TT / FF (own script)
+     - 78 / 26 / 20, worst 141.5 ps at the root buffer's input
+     - 65 / 25 / 17, worst 91.4 ps (root buffer's input 88.4 ps)
+   * - port registers from the mean at SS (58.8 ps)
+     - 42.0 ps
+     - 30.5 ps
+   * - hold buffers in the routed database
+     - 1,481
+     - 1,858 (28 in chains, 192 before macros, 308 before scan inputs, 39 before other
+       register inputs, 1,291 before logic)
+   * - router violations, LVS
+     - 0, clean
+     - 15 (5 shorts, against the grid's vias in the centre strip), 4 shorts in LVS
+   * - static drop VDD / VSS
+     - 2.68% / 2.66%
+     - 2.68% / 2.56%
+
+What the tree stage changed shows: the root buffer's input fell from 141.5 to 88.4 ps and the
+spread of register arrivals at SS is 380.7 to 455.0 ps (``make clock-arrivals``), with the
+port registers well inside their window. What it did not fix is the builder's last level
+(probe C8 above) and the register at 75.3 ps. Setup, hold and signal slew are as F2 left them
+without an ECO: the S4 loop is 102 ps short on extracted wires after global route had it at
+0.0 ps, and the routed clock wires put a lane 14 scan input 40 ps short of hold. The 15
+routing faults are the routing stage's own and are what the route-fix stage is for. F2's
+routing had none; F4's placement differs (P6, every port buffer at its pin), and the cause of
+the faults has not been traced.
+
 Not done
 --------
 
-- The ECO stage's reroute, which made timing worse on F2; the stage is committed as it ran.
-- The wire RC in the flow (see the wire RC record), and with it an estimate that sees the S4
-  loop's -78 ps before routing.
-- The tree stage's change for the clock-path slew has not been through a routed run.
+- The ECO stage and the route-fix stage through a whole run. On F2 the ECO's reroute made
+  timing worse (E1) and then better (E2, -59.6 ps), and on F4 it repaired everything on its
+  estimates (E3) but its reroute was stopped; the route-fix stage has not run yet.
+- The wire RC before the ECO (see the wire RC record): global route still reads the S4 loop
+  about 100 ps optimistic.
+- Probe C8 for the builder's last level, which needs the balance and the port window to allow
+  for the levels that it adds.
 - The DRC figures come from the kit deck on the windows that sign-off samples (94 of 468).
-- A clean ``make signoff`` from one commit: F2's stages up to routing are those of commit
-  ea9e388, and its final stage, views and sign-off ran from later commits. Those change no
-  step of the final stage (``flow/final.tcl`` is as in ea9e388; ``flow/corners.tcl`` gained
-  procedures that the final stage does not call).
