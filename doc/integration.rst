@@ -21,7 +21,8 @@ it modulo 50 um in x and y.
 
 Signal pins are 0.024 um wide and 0.24 um deep, on M4 at the west and east edges and on M5 at
 the south edge. The north edge has none. The LEF abstract gives every pin's place, and the
-table gives their order along each edge (run F1).
+table gives their order along each edge (run F1; the database read-back of run F4n finds the
+same 348 pins on the west edge, 580 on the east and 121 on the south).
 
 .. list-table::
    :header-rows: 1
@@ -97,10 +98,11 @@ direction for its own launch or capture and the channel.
 
 The budgets do not count from the clock pins. Each counts from the clock edge as it reaches
 the block's registers: the constraints give every port delay the clock pin of the register
-whose arrival is nearest the mean arrival of all registers of that clock. In run F1 that mean
-lies 379.5 ps after the edge at ``clk`` at SS, 288.0 ps at TT and 237.0 ps at FF, and 75.0,
-56.8 and 46.8 ps after the edge at ``cfg_clk``. The registers on port paths lie within
-58.8 ps (5% of the period) of the mean at every corner, at most 53.8 ps at SS in run F1. The
+whose arrival is nearest the mean arrival of all registers of that clock. In run F4n that mean,
+without derates (``make clock-arrivals``), lies 414.2 ps after the edge at ``clk`` at SS,
+315.5 ps at TT and 259.7 ps at FF, and 112.6, 86.4 and 71.5 ps after the edge at
+``cfg_clk``. The registers on port paths lie within 58.8 ps (5% of the period) of the mean at
+every corner, at most 30.5 ps at SS in run F4n (sign-off's clocks check). The
 top level's clock tree should therefore deliver the chip's edge to each copy's clock pins that
 much earlier than to its own registers at the far end of the channel. The Liberty models give
 the same figures for each pin against the block's clock pins.
@@ -154,7 +156,8 @@ Clocks and resets
 ``clk`` (850 MHz, 1176 ps) and ``cfg_clk`` (200 MHz, 5 ns) are asynchronous to each other. Both
 enter on M5 at the south edge. The block is closed with 35 ps of setup and 8 ps of hold
 uncertainty on both, and the top level's clocks must stay within those. The insertion delay
-from the clock pin to the registers is, over all registers (run F1):
+from the clock pin to the registers is, over all registers and without derates (run F4n,
+``make clock-arrivals``):
 
 .. list-table::
    :header-rows: 1
@@ -164,13 +167,13 @@ from the clock pin to the registers is, over all registers (run F1):
      - TT
      - FF
    * - ``clk``
-     - 284 to 418 ps
-     - 221 to 325 ps
-     - 184 to 276 ps
+     - 381 to 455 ps
+     - 287 to 355 ps
+     - 234 to 297 ps
    * - ``cfg_clk``
-     - 55 to 69 ps
-     - 43 to 55 ps
-     - 37 to 47 ps
+     - 107 to 116 ps
+     - 82 to 90 ps
+     - 68 to 75 ps
 
 Both resets are active low. Each asserts asynchronously and is synchronized, on assertion and
 on release, in every domain that it resets. No port accepts a transfer while the logic behind it
@@ -219,7 +222,7 @@ clocked during shift. The shift constraints run both clocks at 100 MHz (10 ns).
 
 Every flop is scanned except the flops of the reset synchronizers and the first stage of each
 synchronizer. Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Each flop hands on its
-inverted output, so a chain of odd length inverts the data (run F1):
+inverted output, so a chain of odd length inverts the data (run F4n):
 
 .. list-table::
    :header-rows: 1
@@ -228,22 +231,23 @@ inverted output, so a chain of odd length inverts the data (run F1):
      - flops
      - clocks
      - ``scan_out`` inverted
-   * - 0 to 5
-     - 1,123 each
+   * - 0 and 1
+     - 1,136 each
+     - ``clk``
+     - no
+   * - 2 to 6
+     - 1,135 each
      - ``clk``
      - yes
-   * - 6
-     - 1,122
-     - ``clk``
-     - no
    * - 7
-     - 1,122
-     - 100 ``cfg_clk`` flops, the lockup latch ``scan_lockup_7``, then 1,022 ``clk`` flops
-     - no
+     - 1,135
+     - 100 ``cfg_clk`` flops, the lockup latch ``scan_lockup_7``, then 1,035 ``clk`` flops
+     - yes
 
 The lockup latch (``DLLx1``) is clocked by ``cfg_clk`` and open while it is low, so chain 7
 shifts with both clocks pulsed together, as the scan-shift simulation of the final netlist
-drives them. The chains hold 9,122 flops in run F1. Only shift has constraints of its own, and
+drives them. The chains hold 9,082 flops in run F4n, and the scan-shift simulation of its final
+netlist compares 9,230 bits over the eight chains without a mismatch. Only shift has constraints of its own, and
 capture is timed only as functional operation.
 
 Views
@@ -327,24 +331,28 @@ carry that bound.
 
 In shift mode OpenSTA passes no clock edge through a clock gate whose test enable is held at
 1, so with the shift constraints it leaves the registers behind the gates, and the scan
-outputs they drive, untimed (13,538 endpoints in run F1). Sign-off times them itself.
+outputs they drive, untimed (13,638 endpoints in run F4n). Sign-off times them itself.
 
 Known limits
 ------------
 
-The block is not signed off. Run F2 is the latest whole run, and its misses are each listed in
-the sign-off's pending list:
+The block is not signed off, and no release has been cut. Run F4n is the latest whole run:
+F4's routed database, filled and extracted without the ECO stage. Its misses:
 
-- Setup at SS misses by 78.0 ps at 360 endpoints inside the block, in the S4 forwarding loop
-  and the drain's clear path. TT and FF meet setup, and every port path meets its budget.
-- Hold misses by 6.6 to 9.2 ps at 2 to 11 endpoints into the drain response buffer.
-- 98 pins have more than 320 ps of slew at SS after extraction (worst 452 ps).
-- One register sees 74.5 ps of clock slew at TT against 60 ps, and 78 pins of the clock trees
+- Setup at SS misses by 102.4 ps at 475 endpoints inside the block, in the S4 forwarding
+  loop. TT and FF meet setup, and every port path meets its budget.
+- Hold misses by up to 40.2 ps (SS), 31.9 ps (TT) and 29.3 ps (FF) at 3 to 20 endpoints,
+  worst from ``scan_in[6]`` into lane 14.
+- 117 pins have more than 320 ps of slew at SS after extraction (worst 374.5 ps).
+- One register sees 75.3 ps of clock slew at TT against 60 ps, and 65 pins of the clock trees
   exceed the SDC's 80 ps clock-path limit at SS.
+- The routing leaves 15 violations in the centre strip, 5 of them shorts, and LVS finds 4
+  shorts.
 
-Routing, LVS, the kit's DRC, parasitics, power and the IR drop (VDD 2.68%, VSS 2.66%) pass on
-F2. The ECO stage that repairs setup, hold and slew on the extracted wires has run on F2 but was
-not taken, because its reroute made timing worse. The views were written again from F2 and
-read back, and all pass but the timing models, whose clock-to-output at ``drn_rsp_data[510]``
-and ``[509]`` is 10 to 14 ps earlier than the block's own timing. The figures above that name
-run F1 have not yet been taken again from F2.
+Each open item of sign-off is listed in its pending list with its figure and cause; the
+routing faults and the LVS shorts are for the route-fix stage, which F4n did not take.
+Parasitics, power, the IR drop (VDD 2.68%, VSS 2.56%), the kit's DRC, equivalence and the
+bench pass on F4n. The ECO stage repaired setup, hold and slew on its estimates for F4, but its
+reroute has not yet run to the end.
+The views were last written from F4n and all read back (the views record); being from a
+database that is not signed off, they are trial views.

@@ -443,16 +443,20 @@ electrical open. Against F2, the last whole run before it (both without the ECO 
    * - static drop VDD / VSS
      - 2.68% / 2.66%
      - 2.68% / 2.56%
+   * - timing models against the block's timing, clock-to-output
+     - 10.1 to 13.5 ps early at ``drn_rsp_data[510]`` and ``[509]`` (read-back fails)
+     - within 0.4 ps at every corner (every read-back passes)
 
-What the tree stage changed shows: the root buffer's input fell from 141.5 to 88.4 ps and the
-spread of register arrivals at SS is 380.7 to 455.0 ps (``make clock-arrivals``), with the
-port registers well inside their window. What it did not fix is the builder's last level
-(probe C8 above) and the register at 75.3 ps. Setup, hold and signal slew are as F2 left them
-without an ECO: the S4 loop is 102 ps short on extracted wires after global route had it at
-0.0 ps, and the routed clock wires put a lane 14 scan input 40 ps short of hold. The 15
-routing faults are the routing stage's own and are what the route-fix stage is for. F2's
-routing had none; F4's placement differs (P6, every port buffer at its pin), and the cause of
-the faults has not been traced.
+Two fixes show. With every port buffer at its pin, the models' clock-to-output agrees with the
+block's timing, and that read-back's pending row is removed. In the tree stage, the root
+buffer's input fell from 141.5 to 88.4 ps, and the register arrivals at SS spread from 380.7 to
+455.0 ps (``make clock-arrivals``), with the port registers well inside their window. The
+tree stage did not fix the builder's last level (probe C8 above) or the register at 75.3 ps.
+Setup, hold and signal slew miss as in F2, and by more, without an ECO: the S4 loop is 102 ps
+short on extracted wires where global route had it at 0.0 ps, and the routed clock wires put
+a lane 14 scan input 40 ps short of hold. The 15 routing faults are the routing stage's own
+and are what the route-fix stage is for. F2's routing had none; F4's placement differs (P6,
+every port buffer at its pin), and the cause of the faults has not been traced.
 
 Not done
 --------

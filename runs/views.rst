@@ -258,3 +258,33 @@ The models' clock-to-output at drn_rsp_data[510] and [509] is 10 to 14 ps
 earlier than the block's own timing, against the 10 ps tolerance, so the model read-back fails
 on F2 and stands in the pending list. The cause is the one seen on F1 (7.2 ps there): the model
 takes the port wire as a lumped load. The tolerance is unchanged.
+
+F4n
+---
+
+``make -k views VIEW_RUN=F4n`` on F4n's final database (run at commit fff9c43, with the final
+folder of F4n in a build folder of its own) wrote all seven views, stamped ``run F4n, commit
+fff9c43``, and every read-back passed::
+
+    PASS db_readback: ... names 'run F4n, commit fff9c43'; outline 174.960 x 259.200 um; 1049
+         signal pins (west 348 on M4, east 580 on M4, south 121 on M5); VDD 80 and VSS 60 straps
+         on M7; 189793 instances
+    PASS gds_layers: no shape on V7, M8, V8, M9, V9, Pad ...; highest metal M7
+    SCAN SHIFT PASS: 9230 bits compared over 8 chains
+    PASS lef_readback: ... SIZE 174.960 x 259.200; 1049 signal pins ..., each open from its edge;
+         VDD 80 and VSS 60 straps on M7; obstructions on M1, M2, M3, M4, M5, M6, M7
+    PASS spef_readback SS (and TT, FF): every loaded net of 66040 cells has parasitics; 242
+         drivers without them drive nothing
+    PASS liberty_compare SS: 1453 arcs of 1049 pins agree with the block; worst setup -0.00,
+         hold -0.00 (tolerance 1 ps), clock-to-output -0.38 ps (tolerance 10 ps)
+    PASS liberty_compare TT: ... clock-to-output -0.37 ps
+    PASS liberty_compare FF: ... clock-to-output -0.36 ps
+    PASS sdc_readback func: ... 0 unconstrained endpoints
+    PASS sdc_readback shift: ... 13638 unconstrained endpoints
+
+With every port buffer at its pin (placement P6), the models' clock-to-output agrees with the
+block's own timing within 0.4 ps at every corner, where F2's missed by 10 to 14 ps at
+``drn_rsp_data[510]`` and ``[509]``; the read-back's pending row is removed. These are still
+trial views: F4n did not take the ECO stage and is not signed off. The margins of the models
+against the block with OCV were measured on F1 only.
+
