@@ -234,8 +234,8 @@ count is the detailed router's own violation count.
      - 15
      - 66,028, 22,375 um2
    * - E3
-     - ECO stage of commit ae4fd26 on F4's routed database; stopped by hand in the first pass
-       of its reroute (41,421 violations), which could not finish in time for a sign-off
+     - ECO stage of commit ae4fd26 on F4's routed database; stopped by hand after the first
+       pass of its reroute (41,421 violations), which could not finish in time for a sign-off
      - ECO repair, estimates
      - +1.1
      -

@@ -327,8 +327,8 @@ nets instead: a clock net that drives buffers and whose loads span more than 60 
 split at the median along the longer side, each half of two or more loads behind a BUFx12f of
 its own at the half's centre, and the halves are split again until each spans 60 um or less.
 This adds one or two levels to the long branches, where the earlier try added a buffer beside
-the far loads only. It added 216 buffers. On placement estimates, counted over every pin of both trees by
-``scripts/probes/tree_slew.tcl`` (the larger of SS and FF):
+the far loads only. It added 216 buffers. On placement estimates, counted over every pin of
+both trees by ``scripts/probes/tree_slew.tcl`` (the larger of SS and FF):
 
 .. list-table::
    :header-rows: 1
@@ -401,9 +401,10 @@ violations 117 to 0, setup -100.3 to +1.1 ps, hold at SS -39.7 to +8.2 ps and at
 +5.0 ps, with 110 rebuffers, 105 long-wire buffers, 60 slew buffers, 67 hold buffers and 81
 resized cells; it then moved 242 dummy loads and cut 32 leaf nets with 46 buffer copies. Its
 reroute of all 67,633 signal nets was at 41,421 violations after its first pass, which took
-about an hour with other runs on the machine. Routing F4 had taken 154 minutes, so the reroute, the
-route fix, the final stage and a whole sign-off run could not finish in the session; it was
-stopped, and F4's routed database went through the final stage without it as F4n.
+about an hour with other runs on the machine. Routing F4 had taken 154 minutes, so the
+reroute, the route fix, the final stage and a whole sign-off run could not finish in the time
+left. F4's routed database went through the final stage without the ECO, as F4n, while the
+ECO ran, and the ECO was stopped after its first pass.
 
 ``signoff run`` on F4n: SIGNOFF FAIL, with routing and LVS failing and slack, clocks and
 electrical open. Against F2, the last whole run before it (both without the ECO stage):
