@@ -86,8 +86,8 @@ The project's own scripts (`make signoff-own`) on F4n:
 | clock-tree slew against the SDC's clock-path limit, each corner and mode | fail, 65 pins over at SS, 25 at TT, 17 at FF |
 | scan shift of the final netlist, 8 chains | 9,230 bits, 0 mismatches, pass |
 
-Each script fails on its bad input (`make signoff-own-cases`); that target was last run on F2,
-where every case failed as it should, and has not been run on F4n.
+Each script fails on its bad input (`make signoff-own-cases`), and on F4n all seven cases
+failed as they should, the clock-slew and scan-shift cases included.
 
 The hand-off views of F4n (`make views VIEW_RUN=F4n`, at commit fff9c43) were all written and
 read back, and every read-back passes. With the port buffers at their pins, the timing models'
