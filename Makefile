@@ -8,6 +8,19 @@ FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 DESIGN_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
+# CONTENT STAMPS
+# A stage is redone when the content of a source that it reads changes, not
+# its date: a new checkout gives every file a new date, while the build
+# folder may survive from an earlier checkout. Each source has an MD5 stamp
+# under build/content, rewritten only when the sum changes, and the stages
+# depend on the stamps. $(call src,FILES) names the stamps of FILES.
+CONTENT = build/content
+src = $(patsubst %,$(CONTENT)/%.md5,$(1))
+
+$(CONTENT)/%.md5: %
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # The platform's own list, with DFFHQx4 added because it has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
@@ -23,23 +36,23 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD_ENV = FLOW_BUILD=$(BUILD) PLATFORM_DIR=$(TECH) THREADS=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 OPENROAD = $(OPENROAD_ENV) FUNC_SDC=$(FUNC_SDC) openroad -threads $(THREADS) -no_init -exit -no_splash
 CHECK = CHECK_SETTINGS=flow/settings.tcl openroad -threads $(THREADS) -no_init -exit -no_splash scripts/check_floorplan.tcl
-STAGE_COMMON = flow/setup.tcl flow/settings.tcl $(TECH)/.reduced
+STAGE_COMMON = $(call src,flow/setup.tcl flow/settings.tcl) $(TECH)/.reduced
 # Only the timing-driven stages restart when the constraints change.
-TIMING_COMMON = $(STAGE_COMMON) $(FUNC_SDC) constraints/mahseer_are.sdc
+TIMING_COMMON = $(STAGE_COMMON) $(call src,$(FUNC_SDC) constraints/mahseer_are.sdc)
 
 .PHONY: tech flow-synth flow-floorplan flow-place flow-report flow-congestion flow-picture flow-picture-routed flow-ci check-floorplan check-floorplan-cases
 
 # TECHNOLOGY
 tech: $(TECH)/.reduced
 
-$(TECH)/.reduced: scripts/tech/reduce_asap7.py
+$(TECH)/.reduced: $(call src,scripts/tech/reduce_asap7.py)
 	$(PYTHON_EXE) scripts/tech/reduce_asap7.py --output $(TECH)
 	touch $@
 
 # SYNTHESIS
 flow-synth: $(BUILD)/1_synth.odb
 
-$(BUILD)/1_synth.odb: $(DESIGN_FILES) flow/config.mk $(TECH)/.reduced
+$(BUILD)/1_synth.odb: $(call src,$(DESIGN_FILES) flow/config.mk) $(TECH)/.reduced
 	@test -n "$(DESIGN_FILES)" || { echo "ERROR: no design files (design.json)"; exit 1; }
 	$(ORFS) clean_synth
 	$(ORFS) synth
@@ -51,43 +64,43 @@ $(BUILD)/1_synth.odb: $(DESIGN_FILES) flow/config.mk $(TECH)/.reduced
 flow-floorplan: $(BUILD)/2_6_scan.odb
 flow-place: $(BUILD)/3_4_detail_place.odb
 
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.odb flow/floorplan.tcl $(STAGE_COMMON)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.odb $(call src,flow/floorplan.tcl) $(STAGE_COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/2_1_floorplan.log flow/floorplan.tcl
 
-$(BUILD)/2_2_macros.odb: $(BUILD)/2_1_floorplan.odb flow/macros.tcl $(STAGE_COMMON)
+$(BUILD)/2_2_macros.odb: $(BUILD)/2_1_floorplan.odb $(call src,flow/macros.tcl) $(STAGE_COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/2_2_macros.log flow/macros.tcl
 
-$(BUILD)/2_3_pins.odb: $(BUILD)/2_2_macros.odb flow/pins.tcl $(STAGE_COMMON)
+$(BUILD)/2_3_pins.odb: $(BUILD)/2_2_macros.odb $(call src,flow/pins.tcl) $(STAGE_COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/2_3_pins.log flow/pins.tcl
 
-$(BUILD)/2_4_power.odb: $(BUILD)/2_3_pins.odb flow/power.tcl $(STAGE_COMMON)
+$(BUILD)/2_4_power.odb: $(BUILD)/2_3_pins.odb $(call src,flow/power.tcl) $(STAGE_COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/2_4_power.log flow/power.tcl
 
-$(BUILD)/2_5_taps.odb: $(BUILD)/2_4_power.odb flow/taps.tcl $(STAGE_COMMON)
+$(BUILD)/2_5_taps.odb: $(BUILD)/2_4_power.odb $(call src,flow/taps.tcl) $(STAGE_COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/2_5_taps.log flow/taps.tcl
 
-$(BUILD)/2_6_scan.odb: $(BUILD)/2_5_taps.odb flow/scan_swap.tcl $(STAGE_COMMON)
+$(BUILD)/2_6_scan.odb: $(BUILD)/2_5_taps.odb $(call src,flow/scan_swap.tcl) $(STAGE_COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/2_6_scan.log flow/scan_swap.tcl
 
-$(BUILD)/3_1_global_place.odb: $(BUILD)/2_6_scan.odb flow/global_place.tcl $(TIMING_COMMON)
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_6_scan.odb $(call src,flow/global_place.tcl) $(TIMING_COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/3_1_global_place.log flow/global_place.tcl
 
-$(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl $(STAGE_COMMON)
+$(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_1_global_place.odb $(call src,flow/scan_stitch.tcl) $(STAGE_COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/3_2_scan_stitch.log flow/scan_stitch.tcl
 
-$(BUILD)/3_3_repair.odb: $(BUILD)/3_2_scan_stitch.odb flow/repair.tcl $(TIMING_COMMON)
+$(BUILD)/3_3_repair.odb: $(BUILD)/3_2_scan_stitch.odb $(call src,flow/repair.tcl) $(TIMING_COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/3_3_repair.log flow/repair.tcl
 
-$(BUILD)/3_4_detail_place.odb: $(BUILD)/3_3_repair.odb flow/detail_place.tcl $(TIMING_COMMON)
+$(BUILD)/3_4_detail_place.odb: $(BUILD)/3_3_repair.odb $(call src,flow/detail_place.tcl) $(TIMING_COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/3_4_detail_place.log flow/detail_place.tcl
 

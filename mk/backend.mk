@@ -4,7 +4,7 @@ VIEWS = $(BUILD)/views
 CHECKS = $(BUILD)/checks
 KIT_LYT = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 INTEGRATION_NOTES = doc/integration.rst
-BACKEND_COMMON = flow/corners.tcl flow/settings.tcl $(FUNC_SDC) constraints/mahseer_are.sdc $(TECH)/.reduced
+BACKEND_COMMON = $(call src,flow/corners.tcl flow/settings.tcl $(FUNC_SDC) constraints/mahseer_are.sdc) $(TECH)/.reduced
 CHECK_OPENROAD = PLATFORM_DIR=$(TECH) openroad -threads $(THREADS) -no_init -exit -no_splash
 
 # The detailed router's result depends on its thread count, so routing and
@@ -17,7 +17,7 @@ ROUTE_OPENROAD = $(OPENROAD_ENV) THREADS=$(ROUTE_THREADS) FUNC_SDC=$(FUNC_SDC) o
 # POWER SOURCES
 # Sign-off feeds each rail at the power stage's landing points, so the list
 # in signoff/ is rewritten whenever that stage runs.
-signoff/power_sources.toml: $(BUILD)/2_4_power.odb scripts/power_sources.py
+signoff/power_sources.toml: $(BUILD)/2_4_power.odb $(call src,scripts/power_sources.py)
 	$(PYTHON_EXE) scripts/power_sources.py $(BUILD)/supply_landings.txt $@
 
 signoff-run: signoff/power_sources.toml
@@ -27,21 +27,21 @@ flow-cts: $(BUILD)/4_1_cts.odb
 flow-route: $(BUILD)/5_2_detail_route.odb
 flow-eco: $(BUILD)/5_4_route_fix.odb
 
-$(BUILD)/4_1_cts.odb: $(PLACED) flow/cts.tcl $(BACKEND_COMMON)
+$(BUILD)/4_1_cts.odb: $(PLACED) $(call src,flow/cts.tcl) $(BACKEND_COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/4_1_cts.log flow/cts.tcl
 
-$(BUILD)/5_1_global_route.odb: $(BUILD)/4_1_cts.odb flow/global_route.tcl $(BACKEND_COMMON)
+$(BUILD)/5_1_global_route.odb: $(BUILD)/4_1_cts.odb $(call src,flow/global_route.tcl flow/wire_rc.tcl) $(BACKEND_COMMON)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/5_1_global_route.log flow/global_route.tcl
 
-$(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(BACKEND_COMMON)
+$(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb $(call src,flow/detail_route.tcl) $(BACKEND_COMMON)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_detail_route.odb flow/eco.tcl flow/wire_rc.tcl $(BACKEND_COMMON)
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_detail_route.odb $(call src,flow/eco.tcl flow/wire_rc.tcl) $(BACKEND_COMMON)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_3_eco.log flow/eco.tcl
 
 # The faults that the ECO's reroute leaves are routed again alone.
-$(BUILD)/5_4_route_fix.odb: $(BUILD)/5_3_eco.odb flow/route_fix.tcl $(BACKEND_COMMON)
+$(BUILD)/5_4_route_fix.odb: $(BUILD)/5_3_eco.odb $(call src,flow/route_fix.tcl) $(BACKEND_COMMON)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_4_route_fix.log flow/route_fix.tcl
 
 # FINAL DATABASE AND GDS
@@ -50,7 +50,7 @@ $(BUILD)/5_4_route_fix.odb: $(BUILD)/5_3_eco.odb flow/route_fix.tcl $(BACKEND_CO
 flow-final: $(FINAL)/final.odb
 flow-gds: $(FINAL)/final.gds
 
-$(FINAL)/final.odb: $(BUILD)/5_4_route_fix.odb flow/final.tcl $(BACKEND_COMMON)
+$(FINAL)/final.odb: $(BUILD)/5_4_route_fix.odb $(call src,flow/final.tcl) $(BACKEND_COMMON)
 	@mkdir -p $(FINAL)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
 
@@ -96,19 +96,19 @@ views: $(VIEWS)/README $(VIEW_READBACKS)
 VIEW_SESSION = STAGE_INPUT=$(FINAL)/final.odb VIEW_OUTPUT=$(VIEWS) VIEW_RUN="$(VIEW_RUN)" VIEW_COMMIT=$(VIEW_COMMIT) \
 	PLATFORM_DIR=$(TECH) THREADS=$(THREADS) openroad -threads $(THREADS) -no_init -exit -no_splash
 
-$(VIEWS)/mahseer_are_%.lib: $(FINAL)/final.odb $(FINAL)/parasitics/%.spef flow/views.tcl $(FUNC_SDC) constraints/mahseer_are.sdc
+$(VIEWS)/mahseer_are_%.lib: $(FINAL)/final.odb $(FINAL)/parasitics/%.spef $(call src,flow/views.tcl $(FUNC_SDC) constraints/mahseer_are.sdc)
 	@mkdir -p $(VIEWS) $(BUILD)/logs
 	VIEW_CORNER=$* VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) VIEW_SPEF=$(FINAL)/parasitics/$*.spef \
 		$(VIEW_SESSION) -log $(BUILD)/logs/7_views_$*.log flow/views.tcl
 
 $(VIEWS)/mahseer_are.lef $(VIEWS)/mahseer_are.odb $(VIEWS)/mahseer_are_func.sdc: $(VIEWS)/mahseer_are_TT.lib
 
-$(VIEWS)/mahseer_are_shift.sdc: $(FINAL)/final.odb $(FINAL)/parasitics/TT.spef flow/views.tcl $(SHIFT_SDC) constraints/mahseer_are.sdc
+$(VIEWS)/mahseer_are_shift.sdc: $(FINAL)/final.odb $(FINAL)/parasitics/TT.spef $(call src,flow/views.tcl $(SHIFT_SDC) constraints/mahseer_are.sdc)
 	@mkdir -p $(VIEWS) $(BUILD)/logs
 	VIEW_CORNER=TT VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC) VIEW_SPEF=$(FINAL)/parasitics/TT.spef \
 		$(VIEW_SESSION) -log $(BUILD)/logs/7_views_shift.log flow/views.tcl
 
-$(VIEWS)/mahseer_are.gds: $(FINAL)/final.gds scripts/views/stamp_gds.py
+$(VIEWS)/mahseer_are.gds: $(FINAL)/final.gds $(call src,scripts/views/stamp_gds.py)
 	@mkdir -p $(VIEWS)
 	$(PYTHON_EXE) scripts/views/stamp_gds.py $< $@ "mahseer_are $(VIEW_STAMP)"
 
@@ -121,7 +121,7 @@ $(VIEWS)/mahseer_are_%.spef: $(FINAL)/parasitics/%.spef
 	@mkdir -p $(VIEWS)
 	{ head -n 1 $<; echo "// mahseer_are at $*, $(VIEW_STAMP)"; tail -n +2 $<; } > $@
 
-$(VIEWS)/README: $(VIEW_FILES) scripts/views/record.tcl
+$(VIEWS)/README: $(VIEW_FILES) $(call src,scripts/views/record.tcl)
 	tclsh scripts/views/record.tcl $(VIEWS) "$(VIEW_RUN)" $(VIEW_COMMIT)
 
 # CLOCK ARRIVALS
@@ -131,7 +131,7 @@ $(VIEWS)/README: $(VIEW_FILES) scripts/views/record.tcl
 clock-arrivals: $(foreach corner,$(VIEW_CORNERS),$(FINAL)/clock_arrivals_$(corner).txt)
 	cat $^
 
-$(FINAL)/clock_arrivals_%.txt: $(FINAL)/final.odb $(FINAL)/parasitics/%.spef scripts/views/clock_arrivals.tcl $(FUNC_SDC) constraints/mahseer_are.sdc
+$(FINAL)/clock_arrivals_%.txt: $(FINAL)/final.odb $(FINAL)/parasitics/%.spef $(call src,scripts/views/clock_arrivals.tcl $(FUNC_SDC) constraints/mahseer_are.sdc)
 	VIEW_CORNER=$* VIEW_DB=$(FINAL)/final.odb VIEW_SPEF=$(FINAL)/parasitics/$*.spef VIEW_SDC=$(FUNC_SDC) \
 		PLATFORM_DIR=$(TECH) THREADS=$(THREADS) openroad -threads $(THREADS) -no_init -exit -no_splash \
 		scripts/views/clock_arrivals.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
@@ -182,19 +182,19 @@ define readback
 	@touch $(READBACK)/$(2).pass
 endef
 
-$(READBACK)/database.pass: $(VIEWS)/mahseer_are.odb scripts/views/layout_readback.tcl
+$(READBACK)/database.pass: $(VIEWS)/mahseer_are.odb $(call src,scripts/views/layout_readback.tcl)
 	$(call readback,VIEW_DB=$< $(LAYOUT_READBACK),database)
 
-$(READBACK)/lef.pass: $(VIEWS)/mahseer_are.lef scripts/views/layout_readback.tcl
+$(READBACK)/lef.pass: $(VIEWS)/mahseer_are.lef $(call src,scripts/views/layout_readback.tcl)
 	$(call readback,VIEW_LEF=$< VIEW_TECH_LEF=$(VIEW_TECH_LEF) $(LAYOUT_READBACK),lef)
 
-$(READBACK)/gds.pass: $(VIEWS)/mahseer_are.gds scripts/checks/gds_layers.py
+$(READBACK)/gds.pass: $(VIEWS)/mahseer_are.gds $(call src,scripts/checks/gds_layers.py)
 	$(call readback,$(PYTHON_EXE) scripts/checks/gds_layers.py $< $(TECH)/KLayout/asap7.lyt $(KIT_LYT),gds)
 
 $(READBACK)/netlist.pass: $(VIEWS)/mahseer_are.v $(BUILD)/reports/scan_chains_ordered.txt
 	$(call readback,PLATFORM_DIR=$(TECH) tclsh scripts/scan_shift/scan_shift.tcl $< $(BUILD)/reports/scan_chains_ordered.txt $(READBACK)/scan_shift,netlist)
 
-$(READBACK)/spef_%.pass: $(VIEWS)/mahseer_are_%.spef $(VIEWS)/mahseer_are.v scripts/views/netlist_readback.tcl
+$(READBACK)/spef_%.pass: $(VIEWS)/mahseer_are_%.spef $(VIEWS)/mahseer_are.v $(call src,scripts/views/netlist_readback.tcl)
 	$(call readback,VIEW_CORNER=$* VIEW_SPEF=$< $(NETLIST_READBACK),spef_$*)
 
 # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
@@ -203,20 +203,20 @@ $(READBACK)/spef_%.pass: $(VIEWS)/mahseer_are_%.spef $(VIEWS)/mahseer_are.v scri
 $(READBACK)/sdc_func.pass: VIEW_UNTIMED_SETTING =
 $(READBACK)/sdc_shift.pass: VIEW_UNTIMED_SETTING = VIEW_UNTIMED=1
 
-$(READBACK)/sdc_%.pass: $(VIEWS)/mahseer_are_%.sdc $(VIEWS)/mahseer_are.v scripts/views/netlist_readback.tcl
+$(READBACK)/sdc_%.pass: $(VIEWS)/mahseer_are_%.sdc $(VIEWS)/mahseer_are.v $(call src,scripts/views/netlist_readback.tcl)
 	$(call readback,VIEW_CORNER=TT VIEW_MODE=$* VIEW_SDC=$< $(VIEW_UNTIMED_SETTING) $(NETLIST_READBACK),sdc_$*)
 
 # The block's own timing at each corner, against which the model is held.
 .PRECIOUS: $(READBACK)/block_%.txt
 
-$(READBACK)/block_%.txt: $(VIEWS)/mahseer_are.odb $(VIEWS)/mahseer_are_%.spef scripts/views/block_timing.tcl $(FUNC_SDC) constraints/mahseer_are.sdc
+$(READBACK)/block_%.txt: $(VIEWS)/mahseer_are.odb $(VIEWS)/mahseer_are_%.spef $(call src,scripts/views/block_timing.tcl $(FUNC_SDC) constraints/mahseer_are.sdc)
 	@mkdir -p $(READBACK)
 	VIEW_CORNER=$* VIEW_DB=$(VIEWS)/mahseer_are.odb VIEW_SPEF=$(VIEWS)/mahseer_are_$*.spef VIEW_SDC=$(FUNC_SDC) \
 		VIEW_PINS="$(VIEW_COMPARE_PINS)" VIEW_FIGURES=$@.part PLATFORM_DIR=$(TECH) THREADS=$(THREADS) \
 		openroad -threads $(THREADS) -no_init -exit -no_splash -log $(READBACK)/block_$*.log scripts/views/block_timing.tcl
 	mv $@.part $@
 
-$(READBACK)/liberty_%.pass: $(VIEWS)/mahseer_are_%.lib $(READBACK)/block_%.txt scripts/views/liberty_compare.tcl
+$(READBACK)/liberty_%.pass: $(VIEWS)/mahseer_are_%.lib $(READBACK)/block_%.txt $(call src,scripts/views/liberty_compare.tcl)
 	$(call readback,VIEW_CORNER=$* VIEW_LIB=$< VIEW_FIGURES=$(READBACK)/block_$*.txt VIEW_WORK=$(READBACK) \
 		VIEW_TABLE=$(READBACK)/liberty_$*.txt $(LIBERTY_COMPARE),liberty_$*)
 

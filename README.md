@@ -149,6 +149,9 @@ Stages run at `THREADS` threads (4 by default, as for every run). Detailed routi
 and the route fix always run at six, because the router's result depends on its thread
 count. F4n did not take the ECO or the route-fix stage: its final database is the routed one,
 filled and extracted, so a clean `make signoff` runs two stages more than F4n did.
+A stage is redone when the content of a source that it reads changes, not when only its date
+does: each source has an MD5 stamp under build/content that is rewritten only when the sum
+changes, so a new checkout over a kept build folder redoes nothing that it does not have to.
 `make hold-buffers HOLD_DB=...` counts the hold buffers of a database by what they drive. `make views VIEW_RUN=name` writes the hand-off
 views with the run's name and the commit in each, and reads each back; `make views-cases`
 plants a fault in each kind of view.
