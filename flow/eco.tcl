@@ -81,6 +81,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The pins of every signal net, so that a net whose pins the repair or the
+# clock-leaf cut changes is known to need a new route.
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
 # SLEW
 # Extracted wires raised some fanout trees over the slew limit (430 ps
 # against 320).
@@ -244,6 +255,7 @@ step_done legalize
 
 # CHANGED CELLS
 set classes [dict create]
+set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -255,13 +267,38 @@ foreach inst [$block getInsts] {
   lassign [dict get $before $name] location old_master
   if {$old_master ne $master} {
     dict incr classes resized
+    lappend changed_insts $inst
   } elseif {$location ne [$inst getLocation]} {
     dict incr classes moved
+    lappend changed_insts $inst
   }
 }
 dict for {class count} $classes {
   puts "ECO cells $class: $count"
 }
+
+# TOUCHED NETS
+# A net needs a new route when its pins changed, when one of its cells was
+# resized or moved, or when the routing stage left a fault on it.
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $faults {
+  dict set touched $name $net
+}
+puts "ECO: [dict size $touched] signal nets touched"
 
 # GUIDES
 global_route -end_incremental
@@ -272,26 +309,85 @@ step_done "incremental global route"
 # With the wires kept on all but 8,930 nets, it stopped in its third pass
 # on two SI pins whose nets had kept theirs (DRT-1231), and a second start
 # with those two cleared was at 18,050 violations after four passes (3,464
-# in the routing stage). So every signal net is routed from its guide, as
-# in the routing stage. The wires go only once the incremental route has
-# closed: with 5,103 nets cleared before it, it spent over 20 minutes in
-# maze routing.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr destroyed
-}
-puts "ECO: $destroyed signal nets lose their wires"
-
-# ECO ROUTE
+# in the routing stage). Every signal net was therefore routed again from
+# its guide, which took about two and a half hours. Now that the
+# global-route stage repairs on wire values fitted to extraction, the ECO's
+# change is expected to be small, so a change of at most 3,000 nets is
+# routed alone first, with every other wire kept: a net whose pin the
+# router finds no access to (DRT-1231) loses its wires too before the next
+# of at most three starts. If that does not finish, or leaves more than 20
+# violations, every signal net is routed again from its guide, as before.
+# The wires go only once the incremental global route has closed: with
+# 5,103 nets cleared before it, it spent over 20 minutes in maze routing.
+set incremental_limit 3000
+set incremental_faults 20
 set eco_report $flow_build/reports/eco_drc.rpt
-detailed_route \
-  -droute_end_iter 15 \
-  -output_drc $eco_report \
-  -drc_report_iter_step 5 \
-  -verbose 1
-step_done "ECO route"
+
+proc clear_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+
+proc count_violations {report} {
+  if {![file exists $report]} { return 0 }
+  set handle [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+set full 1
+if {[dict size $touched] <= $incremental_limit} {
+  clear_wires [dict values $touched]
+  puts "ECO: [dict size $touched] touched signal nets lose their wires, the others keep theirs"
+  set routed 0
+  for {set start 1} {$start <= 3 && !$routed} {incr start} {
+    file delete $eco_report
+    if {[catch {
+      detailed_route \
+        -droute_end_iter 15 \
+        -output_drc $eco_report \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    } message]} {
+      if {![regexp {DRT-1231} $message] || ![regexp {pin (\S+)} $message -> pin_name]} {
+        puts "ECO: the incremental route stopped: $message"
+        break
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+      puts "ECO: start $start found no access to $pin_name, [$net getName] loses its wires too"
+      clear_wires [list $net]
+    } else {
+      set routed 1
+    }
+  }
+  step_done "ECO route of the touched nets"
+  set violations [count_violations $eco_report]
+  if {$routed && [design_is_routed] && $violations <= $incremental_faults} {
+    set full 0
+    puts "ECO: the touched nets routed with $violations violations"
+  } else {
+    puts "ECO: the incremental route is not taken (finished $routed, $violations violations); every signal net is routed again"
+  }
+}
+
+if {$full} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "ECO: $destroyed signal nets lose their wires"
+  file delete $eco_report
+  detailed_route \
+    -droute_end_iter 15 \
+    -output_drc $eco_report \
+    -drc_report_iter_step 5 \
+    -verbose 1
+  step_done "ECO route"
+}
 
 if {![design_is_routed]} {
   utl::error FLW 603 "Nets are left unrouted after the ECO route."
