@@ -151,6 +151,33 @@ proc clock_nets {} {
   return [dict values $nets]
 }
 
+# CLOCK-TREE SLEW
+# The slew at every input pin of the trees' nets on the parasitics loaded,
+# against the SDC's clock-path limit (80 ps): the count over it and the
+# worst pin. A report, not a check: the own clock-slew script reads the
+# extracted layout.
+proc report_tree_slew {} {
+  set limit 80.0
+  set over 0
+  set pins 0
+  set worst 0.0
+  set worst_pin ""
+  foreach net [clock_nets] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property [get_pins $name] slew_max]
+      incr pins
+      if {$slew > $limit} { incr over }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+      }
+    }
+  }
+  puts [format "tree slew: %d of %d tree pins over %.0f ps, worst %.1f ps at %s" $over $pins $limit $worst $worst_pin]
+}
+
 proc repair_signal_nets {args} {
   set clock_nets {}
   foreach net [clock_nets] {

@@ -274,6 +274,127 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {$changed == 0} break
 }
 
+# LONG BRANCHES
+# The builder's last trunk level drives leaf buffers over up to 200 um. In
+# run F4 after extraction, 16 clock nets had a load over the 80 ps limit at
+# SS, up to 120.9 ps: the level-3 net of clk that feeds two macro leaf
+# buffers 70 um west of its other nine loads, and the level-2 nets of the
+# accumulator's gated trees, which reach leaf buffers spread over the whole
+# centre strip. Probe C8 put each half of such a net behind a buffer of its
+# own, one level deeper, and a port register then stood 58.5 ps after the
+# mean against a 58.8 ps window. Here the loads of such a net are cut in two
+# where the larger of the two groups' spans is smallest, so that an
+# outlying group goes alone, and the far group gets a copy of the net's
+# driver, fed from the driver's own input net, at its centre: the depth
+# stays. The original driver moves to the centre of the group it keeps. A
+# net is cut when it drives only leaf buffers, its loads span more than
+# 100 um and one of them reads over 55 ps on estimates. In probe C9 every
+# clock net over 60 um was cut, in three passes, up to the root's long-wire
+# buffers: tree pins over 55 ps fell from 360 to 65, but the copies' input
+# nets grew, and pins over 80 ps only fell from 44 to 36, with one at 196 ps.
+proc best_cut {loads axis} {
+  set sorted [lsort -integer -index $axis $loads]
+  set best ""
+  set best_span 0
+  for {set k 1} {$k < [llength $sorted]} {incr k} {
+    set spans {}
+    foreach group [list [lrange $sorted 0 [expr {$k - 1}]] [lrange $sorted $k end]] {
+      set xs [lmap load $group {lindex $load 1}]
+      set ys [lmap load $group {lindex $load 2}]
+      lappend spans [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    }
+    set span [tcl::mathfunc::max {*}$spans]
+    if {$best eq "" || $span < $best_span} {
+      set best $k
+      set best_span $span
+    }
+  }
+  return [list [lrange $sorted 0 [expr {$best - 1}]] [lrange $sorted $best end]]
+}
+
+proc centre {group} {
+  return [list [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}] \
+    [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]]
+}
+
+# A leaf buffer drives no buffer, inverter or gate; a dummy load drives nothing.
+proc is_leaf_buffer {inst} {
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return 0 }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    }
+  }
+  return 1
+}
+
+proc cut_long_branches {span_limit slew_limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cut 0
+  foreach net [clock_nets] {
+    set driver ""
+    set loads {}
+    set worst 0.0
+    set leaves 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      if {![is_leaf_buffer $inst]} {
+        set leaves 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+      set worst [expr {max($worst, [get_property [get_pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]] slew_max])}]
+    }
+    if {!$leaves || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $loads] < 2} continue
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $span_limit * $dbu || $worst <= $slew_limit} continue
+    lassign [best_cut $loads [expr {$width > $height ? 1 : 2}]] first second
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [centre $first] first_x first_y
+    lassign [centre $second] second_x second_y
+    if {abs($second_x - $driver_x) + abs($second_y - $driver_y) < abs($first_x - $driver_x) + abs($first_y - $driver_y)} {
+      lassign [list $second $first] first second
+      lassign [list $second_x $second_y $first_x $first_y] first_x first_y second_x second_y
+    }
+    set index [incr ::branch_copies]
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_copy_$index]
+    set copy_net [odb::dbNet_create $block clknet_copy_$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach load $second {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation $second_x $second_y
+    $copy setPlacementStatus PLACED
+    if {![dict exists $::pinned_clock_buffers [$driver getName]]} {
+      $driver setLocation $first_x $first_y
+    }
+    puts [format "long branch %s: %.0f um, %.1f ps; %d loads stay, %d go to %s" [$net getName] \
+      [expr {($width + $height) / double($dbu)}] $worst [llength $first] [llength $second] [$copy getName]]
+    incr cut
+  }
+  return $cut
+}
+
+set ::branch_copies 0
+puts "long branches: [cut_long_branches 100.0 55.0] nets cut"
+detailed_placement
+estimate_parasitics -placement
+
 # GATED BRANCH BALANCE
 # The builder hangs the small gates (34 and 48 registers) anywhere from 253
 # to 388 ps, so the registers spread from 335 to 468 ps at SS and hold
@@ -588,5 +709,31 @@ report_worst_slack -min
 report_tns
 report_port_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# WIDE TRUNKS
+# A clock net of 150 um on M5 has about 4.3 kohm and 32 fF of wire with the
+# values fitted to extraction, an RC product of some 140 ps, so its far end
+# sees a slow edge whatever drives it. Every
+# net of the trees that drives a buffer, inverter or gate therefore gets
+# twice the width and twice the spacing on M4 to M7, where the clocks
+# route. On run F4's global-route database, with the platform's values,
+# this took the tree pins over 80 ps from 101 to 33 and the worst from 125.0
+# to 88.6 ps; three times the width gave 25 and 85.0 ps. The leaf nets
+# down to the register pins keep the default rule. The placement estimates
+# of this stage do not see the rule; global routing's do.
+create_ndr -name CLOCK_TRUNK -spacing "M4:M7 *2" -width "M4:M7 *2"
+set trunk_rule [$block findNonDefaultRule CLOCK_TRUNK]
+set trunks 0
+foreach net [clock_nets] {
+  set driven 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} { set driven 1 }
+  }
+  if {!$driven} continue
+  $net setNonDefaultRule $trunk_rule
+  incr trunks
+}
+puts "wide trunks: $trunks clock nets on CLOCK_TRUNK"
+report_tree_slew
 
 write_db $::env(STAGE_OUTPUT)

@@ -29,6 +29,16 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $cong
 }
 
 # REPAIR ON ROUTED PARASITICS
+# The platform's wire values read this stage about 100 ps better than the
+# extracted routing: on run F4's global-route database they gave setup
+# 0.0 ps, hold +2.9 ps and no slew violation, against -102.4 ps, -39.7 ps
+# and 117 slew violations after detailed routing and extraction. With the
+# values fitted to extraction (flow/wire_rc.tcl) the same database read
+# -79.4 ps, -25.4 ps and 136, with the total negative slack at -15.6 ns
+# against -15.4 ns extracted. So the repair here works on the fitted values,
+# and the detailed route starts from a netlist whose extracted timing is
+# nearly met, which leaves the post-route ECO a small change.
+source flow/wire_rc.tcl
 estimate_parasitics -global_routing
 read_constraints {estimate_parasitics -global_routing}
 report_worst_slack -max
@@ -60,6 +70,7 @@ estimate_parasitics -global_routing
 report_design_area
 report_tns
 report_port_skew
+report_tree_slew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
