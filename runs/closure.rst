@@ -430,7 +430,8 @@ electrical open. Against F2, the last whole run before it (both without the ECO 
      - 75.3 ps at the same register
    * - clock-tree pins over 80 ps, SS / TT / FF (own script)
      - 78 / 26 / 20, worst 141.5 ps at the root buffer's input
-     - 65 / 25 / 17, worst 91.4 ps (root buffer's input 88.4 ps)
+     - 65 / 25 / 17, worst 120.9 ps at a macro's leaf buffer (``clkbuf_macro_52898/A``; root
+       buffer's input 88.4 ps)
    * - port registers from the mean at SS (58.8 ps)
      - 42.0 ps
      - 30.5 ps
@@ -458,6 +459,98 @@ short on extracted wires where global route had it at 0.0 ps, and the routed clo
 a lane 14 scan input 40 ps short of hold. The 15 routing faults are the routing stage's own
 and are what the route-fix stage is for. F2's routing had none; F4's placement differs (P6,
 every port buffer at its pin), and the cause of the faults has not been traced.
+
+Global route on fitted wire values, probes C9 and C10
+-----------------------------------------------------
+
+The wire RC record fitted layer values to F1's extraction, but only the ECO stage used them.
+On F4's global-route database the estimates read (``scripts/probes/route_estimates.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics on F4's routing
+     - setup at SS
+     - TNS
+     - hold
+     - slew violations
+   * - global route, platform values (what the stage repaired on)
+     - 0.0 ps
+     - 0
+     - +2.9 ps
+     - 0
+   * - global route, fitted values
+     - -79.4 ps
+     - -15.6 ns
+     - -25.4 ps
+     - 136
+   * - detailed route, extracted
+     - -102.4 ps
+     - -15.4 ns
+     - -39.7 ps
+     - 117
+
+The fitted values see the misses that extraction shows, so the global-route stage now
+repairs on them (commit 533655d), and the detailed route starts from a netlist whose
+extracted timing should be nearly met. A first run of that stage on F4's tree (G1) started
+its repair from -153.3 ps of setup and -41.7 ps of hold and was stopped after 50 minutes in
+favour of C10 below, which has the new tree as well.
+
+The clock trees. Sign-off's clock check passes F4n but one register (75.3 ps at TT, limit 60),
+and the own script finds 65 tree pins over 80 ps at SS, worst 120.9 ps at the input of a macro's
+leaf buffer. On F4n's extracted SS parasitics these pins sit on 16 nets: the level-3 net of the
+register tree that also feeds two macro leaf buffers 70 um west of its other nine loads
+(``clknet_3_3_0_clk_regs``, 130 um), the level-1 and level-2 nets of the accumulator's gated
+trees (``result_clock``, ``stage3_clock``, ``stage4_clock``, 92 to 203 um), the lane 22
+stage4 gate's first net, two nets of the builder's long-wire buffers from the root (158 um),
+the root buffer's own input, and ``clknet_split_53``, whose far register is the one at 75.3 ps
+at TT. A net of 150 um on M5 has some 4.3 kohm and 32 fF of wire with the fitted values, so its
+far end is slow whatever drives it: such a net needs a wider wire or a repeater.
+
+- Probe C9 gave every clock net that drives a buffer and spans more than 60 um, with a load
+  over 55 ps, a copy of its driver at the centre of its far loads, fed from the driver's own
+  input net, so the depth stays; three passes. On placement estimates (the larger of SS and
+  FF, ``scripts/probes/tree_slew.tcl``) tree pins over 55 ps fell from 360 to 65, but over
+  80 ps only from 44 to 36, with 196.3 ps at the input of a copy of the root's long-wire
+  buffer: the copies' input nets grew. The tree stage's hold repair rose from 2 to 639
+  buffers. Not taken.
+- ``scripts/probes/trunk_rule.tcl`` gave every trunk net of F4's global-route database (one
+  that a buffer drives and that drives a buffer, inverter or gate; 489 nets) a rule of twice
+  the width and spacing on M4 to M7, the global routes unchanged. Global
+  route's estimates see such a rule: tree pins over 80 ps fell from 101 to 33 (worst 125.0 to
+  88.6 ps), and with three times the width to 25 (85.0 ps). All 33 left were on five level-2
+  nets of the accumulator's gated trees.
+- C10 (commit 533655d) is the tree stage with both, the copies kept to the last trunk level:
+  a net that drives only leaf buffers over more than 100 um gets a copy of its driver for its
+  far group (19 nets), and every clock net that drives a buffer, inverter or gate gets
+  ``CLOCK_TRUNK`` (598 nets, the port's and the gates' output nets among them). The table
+  comes from ``scripts/probes/route_estimates.tcl`` on both global-route databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - tree pins over 80 ps, platform values
+     - fitted values
+     - port registers from the mean, platform / fitted (58.8 ps)
+     - setup, hold after the stage's repair
+   * - F4 (tree of C7)
+     - 101, worst 125.0 ps
+     - 261, worst 187.5 ps
+     - -28.4 / +41.6 ps
+     - 0.0, +2.9 ps (platform values)
+   * - C10
+     - 48, worst 89.3 ps
+     - 93, worst 113.7 ps
+     - +37.5 / +51.2 ps
+     - +0.1, +4.4 ps (fitted values)
+
+F4's extraction (65 pins over 80 ps at SS, worst 120.9 ps) lies between the two estimates for
+the clock nets, since the fitted resistance carries the signal nets' routing factor of 1.51.
+C10's repair on the fitted values took setup from -163.3 to +0.1 ps and hold from -14.2 to
++4.4 ps in about 40 minutes, with 177 slew buffers and 294 hold buffers (22,424 um2, 52%). Its
+port registers stand 51.2 ps from the mean on the fitted values, within the 58.8 ps window. C10
+is routed as run F6.
 
 Not done
 --------
