@@ -422,13 +422,14 @@ and moves the tree builder's dummy loads beside their drivers. A net of the last
 that spans more than 100 um gives its far group of leaf buffers a copy of its driver, fed from
 the same net, so the depth stays. A trunk wire of 150 um on M5 has some 4.3 kohm and 32 fF, so
 its far end is slow whatever drives it: every clock net that drives a buffer, inverter or gate
-is routed at twice the width and spacing on M4 to M7 (rule ``CLOCK_TRUNK``).
+is routed at twice the width and spacing on M4 to M7 (rule ``CLOCK_TRUNK``). Every port
+buffer sits at the core edge beside its pin, so that the wire a timing model lumps into its
+output load is short.
 
 The global-route stage repairs timing on wire values fitted to the extraction of a
 routed run (``flow/wire_rc.tcl``), not on the platform's, which read global route about
 100 ps better than the extracted wires; the ECO stage repairs what is left on the extracted
-wires themselves. Every port buffer sits at the
-core edge beside its pin, so that the wire a timing model lumps into its output load is short.
+wires themselves.
 
 Test
 ----
