@@ -300,6 +300,50 @@ dict for {name net} $faults {
 }
 puts "ECO: [dict size $touched] signal nets touched"
 
+# NEIGHBOURS
+# In run F5 the first start of the incremental route stopped after 16
+# minutes (DRT-1231) at the SE pin of g_bank[1].u_bank.live[10], a register
+# that the ECO had neither moved nor resized and whose net had kept its
+# wires: a new or moved cell beside it had taken that pin's access. So the
+# nets of every cell in the same row within 0.5 um of a new, resized or
+# moved cell are routed again too.
+set eco_insts $changed_insts
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} { lappend eco_insts $inst }
+}
+set bucket [expr {2 * $dbu}]
+set margin [expr {$dbu / 2}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set b [expr {[$box xMin] / $bucket}]} {$b <= [$box xMax] / $bucket} {incr b} {
+    dict lappend rows "[$box yMin],$b" $inst
+  }
+}
+set neighbours [dict create]
+foreach inst $eco_insts {
+  set box [$inst getBBox]
+  set low [expr {[$box xMin] - $margin}]
+  set high [expr {[$box xMax] + $margin}]
+  for {set b [expr {$low / $bucket}]} {$b <= $high / $bucket} {incr b} {
+    if {![dict exists $rows "[$box yMin],$b"]} continue
+    foreach other [dict get $rows "[$box yMin],$b"] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $low || [$other_box xMin] > $high} continue
+      dict set neighbours [$other getName] $other
+    }
+  }
+}
+set before_neighbours [dict size $touched]
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+puts "ECO: [dict size $touched] signal nets touched with the nets of [dict size $neighbours] cells beside the [llength $eco_insts] changed ones ($before_neighbours before)"
+
 # GUIDES
 global_route -end_incremental
 step_done "incremental global route"
@@ -329,6 +373,25 @@ proc clear_wires {nets} {
   }
 }
 
+# The router names the pin without access only in the log, as
+# "[ERROR DRT-1231] Pin NAME does not have access point"; the error that
+# reaches the script holds the code alone. The last such line gives the pin
+# and its net, or nothing if the log has none.
+proc no_access_net {log} {
+  if {![file exists $log]} { return {} }
+  set handle [open $log]
+  set lines [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {[llength $lines] == 0} { return {} }
+  set pin_name [lindex $lines end]
+  set slash [string last / $pin_name]
+  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { return {} }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return {} }
+  return [list $pin_name [$iterm getNet]]
+}
+
 proc count_violations {report} {
   if {![file exists $report]} { return 0 }
   set handle [open $report]
@@ -351,11 +414,14 @@ if {[dict size $touched] <= $incremental_limit} {
         -drc_report_iter_step 5 \
         -verbose 1
     } message]} {
-      if {![regexp {DRT-1231} $message] || ![regexp {pin (\S+)} $message -> pin_name]} {
+      set net ""
+      if {[regexp {DRT-1231} $message]} {
+        lassign [no_access_net $flow_build/logs/5_3_eco.log] pin_name net
+      }
+      if {$net eq ""} {
         puts "ECO: the incremental route stopped: $message"
         break
       }
-      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
       puts "ECO: start $start found no access to $pin_name, [$net getName] loses its wires too"
       clear_wires [list $net]
     } else {

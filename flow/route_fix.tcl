@@ -40,6 +40,25 @@ if {[dict size $faults] == 0} {
   exit
 }
 
+# The router names the pin without access only in the log, as
+# "[ERROR DRT-1231] Pin NAME does not have access point"; the error that
+# reaches the script holds the code alone. The last such line gives the pin
+# and its net, or nothing if the log has none.
+proc no_access_net {log} {
+  if {![file exists $log]} { return {} }
+  set handle [open $log]
+  set lines [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {[llength $lines] == 0} { return {} }
+  set pin_name [lindex $lines end]
+  set slash [string last / $pin_name]
+  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { return {} }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return {} }
+  return [list $pin_name [$iterm getNet]]
+}
+
 proc clear_wires {nets} {
   foreach net $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -56,11 +75,13 @@ for {set start 1} {$start <= 3 && !$routed} {incr start} {
       -output_drc $fix_report \
       -verbose 1
   } message]} {
-    if {![regexp {DRT-1231} $message] || ![regexp {pin (\S+)} $message -> pin_name]} {
+    set net ""
+    if {[regexp {DRT-1231} $message]} {
+      lassign [no_access_net $flow_build/logs/5_4_route_fix.log] pin_name net
+    }
+    if {$net eq ""} {
       utl::error FLW 802 "The route fix stopped: $message"
     }
-    set pin [get_pins $pin_name]
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     puts "route fix: start $start found no access to $pin_name, [$net getName] loses its wires too"
     clear_wires [list $net]
   } else {
