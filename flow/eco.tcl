@@ -356,14 +356,14 @@ step_done "incremental global route"
 # in the routing stage). Every signal net was therefore routed again from
 # its guide, which took about two and a half hours. Now that the
 # global-route stage repairs on wire values fitted to extraction, the ECO's
-# change is expected to be small, so a change of at most 3,000 nets is
-# routed alone first, with every other wire kept: a net whose pin the
-# router finds no access to (DRT-1231) loses its wires too before the next
-# of at most three starts. If that does not finish, or leaves more than 20
+# change is expected to be small, so a change of at most 6,000 nets, well
+# under the 8,930 above, is routed alone first, with every other wire kept:
+# a net whose pin the router finds no access to (DRT-1231) loses its wires
+# too before the next of at most three starts. If that does not finish, or leaves more than 20
 # violations, every signal net is routed again from its guide, as before.
 # The wires go only once the incremental global route has closed: with
 # 5,103 nets cleared before it, it spent over 20 minutes in maze routing.
-set incremental_limit 3000
+set incremental_limit 6000
 set incremental_faults 20
 set eco_report $flow_build/reports/eco_drc.rpt
 
