@@ -253,6 +253,36 @@ count is the detailed router's own violation count.
      - 0
      - 15 (router), no kit-deck class beyond a stock block's
      - 66,028, 22,375 um2
+   * - C9
+     - probe on F4's placement: every clock net over 60 um with a load over 55 ps gives its far
+       loads a copy of its driver, three passes (not taken: copies' input nets slow)
+     - clock trees
+     - +3.0
+     - 0
+     - +3.0
+     -
+     -
+     - 22,358 um2
+   * - G1
+     - F4's tree, global-route stage repairing on the fitted wire values; stopped after 50
+       minutes of repair in favour of C10 (figures before the repair)
+     - global route
+     - -153.3
+     -
+     - -41.7
+     -
+     -
+     -
+   * - C10
+     - F4's placement; tree stage of commit 533655d (last-level copies over 100 um, trunk
+       nets at twice the width) and global route repairing on the fitted wire values
+     - global route, fitted values
+     - +0.1
+     - 0
+     - +4.4
+     - 0
+     -
+     - 22,424 um2
 
 Records:
 
@@ -263,5 +293,6 @@ Records:
 - `signoff.rst <signoff.rst>`_: F1, the final database and the whole sign-off run
 - `wire_rc.rst <wire_rc.rst>`_: the flow's wire RC against F1's extraction
 - `views.rst <views.rst>`_: the hand-off views and their read-backs, on F1
-- `closure.rst <closure.rst>`_: F2 and F4n, the misses of F1 by class, cause, fix and figures
+- `closure.rst <closure.rst>`_: F2 and F4n, the misses of F1 by class, cause, fix and figures;
+  the fitted wire values at global route and the trunk rule (G1, C9, C10)
 - ``signoff.csv``: the main figures of the last whole run, written by ``signoff run --record``
