@@ -348,6 +348,14 @@ puts "ECO: [dict size $touched] signal nets touched with the nets of [dict size 
 global_route -end_incremental
 step_done "incremental global route"
 
+# The repaired and legalized database, with its guides and the list of the
+# nets to route again, is kept beside the stage's output, so that a trial
+# of the route below can start from it instead of repeating the repair.
+write_db [file rootname $::env(STAGE_OUTPUT)]_repaired.odb
+set handle [open $flow_build/reports/eco_touched.txt w]
+foreach name [lsort [dict keys $touched]] { puts $handle $name }
+close $handle
+
 # WIRES
 # The router works over the whole block even when most wires are left.
 # With the wires kept on all but 8,930 nets, it stopped in its third pass
@@ -404,6 +412,13 @@ set full 1
 if {[dict size $touched] <= $incremental_limit} {
   clear_wires [dict values $touched]
   puts "ECO: [dict size $touched] touched signal nets lose their wires, the others keep theirs"
+  # Twice in run F5 the first start stopped on DRT-1231 at the same SE pin
+  # of an unchanged register, after 14 and 16 minutes, while the full
+  # reroute of the same placement (run E3) had found access to every pin.
+  # The access points that the routing stage left in the database are kept
+  # for unchanged cells, so they are computed again for every cell first.
+  pin_access
+  step_done "pin access"
   set routed 0
   for {set start 1} {$start <= 3 && !$routed} {incr start} {
     file delete $eco_report
