@@ -552,14 +552,82 @@ C10's repair on the fitted values took setup from -163.3 to +0.1 ps and hold fro
 port registers stand 51.2 ps from the mean on the fitted values, within the 58.8 ps window. C10
 is routed as run F6.
 
+The ECO's route, runs F5 and F6
+-------------------------------
+
+F5 is the ECO stage on F4's routed database, then the route fix, the final stage and
+sign-off, from a checkout of its own at each commit named below. Its repair repeats E3 exactly
+(setup +1.1 ps, hold +8.2 ps at SS and +5.0 ps at FF, no slew violation on its estimates),
+and changes 558 cells: 110 rebuffers, 105 long-wire buffers, 60 slew buffers, 67 hold buffers,
+2 clones, 81 resized and 87 moved, besides the 46 leaf copies. E3's reroute of every signal
+net had taken over an hour for its first pass alone, so the stage now routes a small change
+alone, with every other wire kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - commit
+     - nets routed again
+     - what happened
+   * - 1
+     - 533655d
+     - 970 (pins changed, cells resized or moved, router faults)
+     - stopped after 16 minutes on DRT-1231 at ``g_bank[1].u_bank.live[10]/SE``, an unchanged
+       register; the script did not find the pin in the error, fell back to the full reroute,
+       and was stopped for the fix
+   * - 2
+     - ad247bb
+     - 3,032 (with the nets of 1,420 cells beside the changed ones)
+     - over the limit of 3,000, so straight to the full reroute; stopped
+   * - 3
+     - 5196c99 (limit 6,000)
+     - 3,032
+     - stopped after 14 minutes on DRT-1231 at the same pin; the pin was not found in the log
+       either, which had probably not been written out yet; fell back and was stopped
+   * - 4
+     - 4579d1b
+     - 3,032
+     - pin access computed again for every cell before the route; see below
+
+The full reroute of the same placement (E3) met no DRT-1231, so the kept access points of
+unchanged cells are the likely cause, and start 4 tests that. An earlier start, from the main
+checkout at commit e80acbd, stopped with a Tcl error in its second repair round when its
+script was edited on disk while it ran; the runs now go from checkouts of their own.
+
+F6 is C10 routed: the routing stage of commit 533655d on C10's global-route database, at six
+threads. Its router counts per pass are above F4's, with the wider trunk wires and the cells
+that the global-route repair added (177 slew buffers, 173 setup buffers, 294 hold buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - router violations after pass
+     - 0
+     - 1
+     - 2
+     - 3
+   * - F4
+     - 38,713
+     - 13,396
+     - 13,047
+     - 3,587
+   * - F6
+     - 55,867
+     - 21,373
+     - 20,852
+     - 9,170
+
 Not done
 --------
 
 - The ECO stage and the route-fix stage through a whole run. On F2 the ECO's reroute made
   timing worse (E1) and then better (E2, -59.6 ps), and on F4 it repaired everything on its
-  estimates (E3) but its reroute was stopped; the route-fix stage has not run yet.
-- The wire RC before the ECO (see the wire RC record): global route still reads the S4 loop
-  about 100 ps optimistic.
-- Probe C8 for the builder's last level, which needs the balance and the port window to allow
-  for the levels that it adds.
+  estimates (E3, F5) but no reroute of it has yet been extracted; the route-fix stage has not
+  run yet.
+- The tree stage's trunk rule and last-level copies through routing and extraction (F6): the
+  figures above are global-route estimates, between which F4's extraction lay.
+- The global-route stage's repair on the fitted values through routing and extraction (F6):
+  whether the extracted timing of its netlist is nearly met is not yet known.
+- The incremental route of the ECO: it has not yet finished once.
 - The DRC figures come from the kit deck on the windows that sign-off samples (94 of 468).
