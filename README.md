@@ -26,6 +26,15 @@ slew on its estimates for F4 (run E3), but its reroute was stopped before the en
 route-fix stage after it has not run yet; a clean `make signoff` runs both, which F4n did not. Parasitics, power, the IR
 drop, the kit's DRC, equivalence, the bench, coverage and mutants pass.
 
+Since F4n the flow has three changes that no whole run has taken yet. The global-route stage
+repairs on wire values fitted to extraction, which read F4's routing -79.4 ps where the
+platform's read 0.0 ps (extracted: -102.4 ps). The tree stage routes every trunk net at twice
+the width and gives long last-level nets a copy of their driver. The ECO stage routes a small
+change alone, with the other wires kept. Run C10 took the first two to global route (setup
++0.1 ps and hold +4.4 ps on the fitted values; 93 tree pins over 80 ps on those values against
+F4's 261), and run F6 is routing it; run F5 is taking the ECO on F4. See
+[runs/closure.rst](runs/closure.rst).
+
 ## Targets and results
 
 Figures are from run F4n unless the row says otherwise: F4's stages from a clean build of
@@ -40,7 +49,7 @@ three commits. F4n did not take the ECO stage.
 | receive-layer, drain and register port budgets | 765, 530, 2500 ps | port paths met at every corner (output setup +135.5 ps at SS); the setup misses are inside the block | signoff slack, F4n | met |
 | port registers within 5% of the period of the mean | 58.8 ps | 30.5 ps (SS), 27.3 ps (TT), 25.2 ps (FF) | signoff clocks, F4n | met |
 | clock-pin slew at TT | 60 ps | 75.3 ps at one register (`u_ingress.g_entry[1].payload[170]`) | signoff clocks, F4n | open |
-| clock-tree slew, SDC limit | 80 ps at every pin of the trees | 65 pins over at SS (worst 91.4 ps), 25 at TT, 17 at FF | own script, F4n | open |
+| clock-tree slew, SDC limit | 80 ps at every pin of the trees | 65 pins over at SS (worst 120.9 ps, at a macro's leaf buffer), 25 at TT, 17 at FF | own script, F4n | open |
 | signal slew and capacitance | Liberty's limits | 117 pins over 320 ps at SS (worst 374.5 ps), 36 at TT, 50 at FF; capacitance met | signoff electrical, F4n | open |
 | updates a cycle, random lines and lines in sequence | at least 0.99 | 0.9988 | signoff bench, F4n | met |
 | updates a cycle with one drain per eight updates | at least 0.92 at depths 2 to 6 | 0.9838 (depth 2); 0.9838 to 0.9985 at depths 2 to 6 on commit be03372 | signoff bench, F4n; `make depths` | met |
@@ -115,16 +124,23 @@ models' read-back now passes. The flow repeats exactly:
 F4, built again from scratch on a new machine, matched F3's figures up to routing.
 
 Open, with the next step for each:
-- setup in the S4 loop (-102.4 ps), hold (-40.2 ps) and signal slew: the ECO stage repaired
-  all three on its estimates for F4 (E3: +1.1 ps, +8.2 ps at SS and +5.0 ps at FF, 0 slew
-  violations); its reroute of every signal net takes over two hours and has to run to the end,
-  with the route-fix stage after it, from F4's routed database.
+- setup in the S4 loop (-102.4 ps), hold (-40.2 ps) and signal slew: the global-route stage
+  now repairs on the fitted wire values (C10: +0.1 ps and +4.4 ps on them), and the ECO stage
+  repairs what the extraction still shows (E3 and F5: +1.1 ps, +8.2 ps at SS and +5.0 ps at FF,
+  no slew violation on its estimates). Next: F6's routing and extraction, then its ECO.
+- the ECO's route: the full reroute of every signal net takes over two hours; the route of the
+  touched nets alone stopped twice on DRT-1231 at a pin of an unchanged register (F5), and F5's
+  fourth start computes pin access again before it.
 - routing faults and LVS shorts (15 and 4 in F4n): the route-fix stage reroutes the nets that
   the ECO's last report names; it has not run yet.
-- clock-tree slew: probe C8 halves the builder's long last-level nets (44 to 9 tree pins over
-  80 ps on estimates) but leaves a port register at the edge of its window; it stays out of
-  the flow until the balance allows for it. The register at 75.3 ps at TT is not yet traced.
-- a clean `make signoff` from one commit, then release 1.0 with `signoff run --release`.
+- clock-tree slew: trunk nets now route at twice the width, and long last-level nets get a
+  copy of their driver (C10: 93 tree pins over 80 ps on the fitted estimates at global route,
+  against 261 for F4's tree; 48 against 101 on the platform's values). The port registers then
+  stand 51.2 ps from the mean on the fitted values, within the 58.8 ps window but with less
+  margin. Not yet routed and extracted.
+- a clean `make signoff` from one commit, then release 1.0 with `signoff run --release`. With
+  the full reroute in the ECO, that takes about 7.5 hours, so the stages are kept by content
+  and a run can go on from the last stage built.
 
 ## Using it
 
