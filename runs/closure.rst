@@ -588,10 +588,16 @@ alone, with every other wire kept:
    * - 4
      - 4579d1b
      - 3,032
-     - pin access computed again for every cell before the route; see below
+     - pin access computed again for every cell first: it found access points for all 242,740
+       cell pins (none without one), and the route still stopped after 16 minutes on DRT-1231 at
+       the same pin; fell back to the full reroute
 
-The full reroute of the same placement (E3) met no DRT-1231, so the kept access points of
-unchanged cells are the likely cause, and start 4 tests that. An earlier start, from the main
+The full reroute of the same placement (E3) met no DRT-1231. Start 4 rules out the stored
+access points: the pin has access, but its net, the scan-enable net ``net11113``, was not
+among the 3,032 and kept its wires, and the router fails to join that kept route to the pin.
+Which change near the register breaks the kept route is not found yet. The repaired database
+and the list of the 3,032 nets are kept (``5_3_eco_repaired.odb``, ``reports/eco_touched.txt``),
+so the next trials of the route need not repeat the 45-minute repair. An earlier start, from the main
 checkout at commit e80acbd, stopped with a Tcl error in its second repair round when its
 script was edited on disk while it ran; the runs now go from checkouts of their own.
 
@@ -629,5 +635,6 @@ Not done
   figures above are global-route estimates, between which F4's extraction lay.
 - The global-route stage's repair on the fitted values through routing and extraction (F6):
   whether the extracted timing of its netlist is nearly met is not yet known.
-- The incremental route of the ECO: it has not yet finished once.
+- The incremental route of the ECO: it has not yet finished once (DRT-1231 at a pin whose net
+  kept its wires, see above).
 - The DRC figures come from the kit deck on the windows that sign-off samples (94 of 468).

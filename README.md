@@ -129,8 +129,10 @@ Open, with the next step for each:
   repairs what the extraction still shows (E3 and F5: +1.1 ps, +8.2 ps at SS and +5.0 ps at FF,
   no slew violation on its estimates). Next: F6's routing and extraction, then its ECO.
 - the ECO's route: the full reroute of every signal net takes over two hours; the route of the
-  touched nets alone stopped twice on DRT-1231 at a pin of an unchanged register (F5), and F5's
-  fourth start computes pin access again before it.
+  touched nets alone stopped three times on DRT-1231 at the scan-enable pin of an unchanged
+  register whose net kept its wires (F5), also with pin access computed again for every cell,
+  so the stage fell back to the full reroute. Next: find which change breaks that kept route,
+  on the repaired database that the stage now keeps.
 - routing faults and LVS shorts (15 and 4 in F4n): the route-fix stage reroutes the nets that
   the ECO's last report names; it has not run yet.
 - clock-tree slew: trunk nets now route at twice the width, and long last-level nets get a
@@ -141,6 +143,8 @@ Open, with the next step for each:
 - a clean `make signoff` from one commit, then release 1.0 with `signoff run --release`. With
   the full reroute in the ECO, that takes about 7.5 hours, so the stages are kept by content
   and a run can go on from the last stage built.
+
+When this commit was written, F5's full reroute and F6's routing stage were still running.
 
 ## Using it
 
