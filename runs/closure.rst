@@ -594,7 +594,7 @@ alone, with every other wire kept:
 
 The full reroute of the same placement (E3) met no DRT-1231. Start 4 rules out the stored
 access points: the pin has access, but its net, the scan-enable net ``net11113``, was not
-among the 3,032 and kept its wires, and the router fails to join that kept route to the pin.
+among the 3,032 and kept its wires, so the likely cause is that kept route, not the pin.
 Which change near the register breaks the kept route is not found yet. The repaired database
 and the list of the 3,032 nets are kept (``5_3_eco_repaired.odb``, ``reports/eco_touched.txt``),
 so the next trials of the route need not repeat the 45-minute repair. An earlier start, from the main
