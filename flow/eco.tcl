@@ -2,26 +2,7 @@ source flow/corners.tcl
 
 set block [ord::get_db_block]
 
-# STEP TIMES AND FIGURES
-set step_start [clock seconds]
-
-proc step_done {step} {
-  global step_start
-  set now [clock seconds]
-  puts [format "ECO step %s: %d s" $step [expr {$now - $step_start}]]
-  set step_start $now
-}
-
-proc worst_slack {corner delay} {
-  set path [lindex [find_timing_paths -sort_by_slack -corner $corner -path_delay $delay] 0]
-  if {$path eq ""} { return 0.0 }
-  return [get_property $path slack]
-}
-
-proc report_figures {label} {
-  puts [format "%s: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF, %d slew violations" \
-    $label [worst_slack slow max] [worst_slack slow min] [worst_slack fast min] [sta::max_slew_violation_count]]
-}
+source flow/eco_procs.tcl
 
 # PARASITICS
 # Global-route estimates read about 100 ps better than the extracted wires
@@ -301,12 +282,13 @@ dict for {name net} $faults {
 puts "ECO: [dict size $touched] signal nets touched"
 
 # NEIGHBOURS
-# In run F5 the first start of the incremental route stopped after 16
-# minutes (DRT-1231) at the SE pin of g_bank[1].u_bank.live[10], a register
-# that the ECO had neither moved nor resized and whose net had kept its
-# wires: a new or moved cell beside it had taken that pin's access. So the
-# nets of every cell in the same row within 0.5 um of a new, resized or
-# moved cell are routed again too.
+# The router chooses a pin's access point with its neighbours in the row, so
+# a new, resized or moved cell can change the access of the cells beside it,
+# and a kept wire would then end where the pin is no longer reached. The
+# nets of every cell in the same row within 0.5 um of such a cell are routed
+# again too. In run F5 the repair changed the access points of 136 pins
+# (compared from the database before and after it), all on nets that this
+# list holds.
 set eco_insts $changed_insts
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} { lappend eco_insts $inst }
@@ -348,150 +330,11 @@ puts "ECO: [dict size $touched] signal nets touched with the nets of [dict size 
 global_route -end_incremental
 step_done "incremental global route"
 
-# The repaired and legalized database, with its guides and the list of the
-# nets to route again, is kept beside the stage's output, so that a trial
-# of the route below can start from it instead of repeating the repair.
-write_db [file rootname $::env(STAGE_OUTPUT)]_repaired.odb
-set handle [open $flow_build/reports/eco_touched.txt w]
+# The repaired and legalized database, with its guides, is the stage's
+# output, and the nets to route again are listed beside it. The route is a
+# stage of its own (flow/eco_route.tcl), so that a route that stops, or a
+# change of it, starts from here without the 45-minute repair.
+write_db $::env(STAGE_OUTPUT)
+set handle [open [file rootname $::env(STAGE_OUTPUT)].nets w]
 foreach name [lsort [dict keys $touched]] { puts $handle $name }
 close $handle
-
-# WIRES
-# The router works over the whole block even when most wires are left.
-# With the wires kept on all but 8,930 nets, it stopped in its third pass
-# on two SI pins whose nets had kept theirs (DRT-1231), and a second start
-# with those two cleared was at 18,050 violations after four passes (3,464
-# in the routing stage). Every signal net was therefore routed again from
-# its guide, which took about two and a half hours. Now that the
-# global-route stage repairs on wire values fitted to extraction, the ECO's
-# change is expected to be small, so a change of at most 6,000 nets, well
-# under the 8,930 above, is routed alone first, with every other wire kept:
-# a net whose pin the router finds no access to (DRT-1231) loses its wires
-# too before the next of at most three starts. If that does not finish, or leaves more than 20
-# violations, every signal net is routed again from its guide, as before.
-# The wires go only once the incremental global route has closed: with
-# 5,103 nets cleared before it, it spent over 20 minutes in maze routing.
-set incremental_limit 6000
-set incremental_faults 20
-set eco_report $flow_build/reports/eco_drc.rpt
-
-proc clear_wires {nets} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-}
-
-# The router names the pin without access only in the log, as
-# "[ERROR DRT-1231] Pin NAME does not have access point"; the error that
-# reaches the script holds the code alone. The last such line gives the pin
-# and its net, or nothing if the log has none.
-proc no_access_net {log} {
-  if {![file exists $log]} { return {} }
-  set handle [open $log]
-  set lines [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  if {[llength $lines] == 0} { return {} }
-  set pin_name [lindex $lines end]
-  set slash [string last / $pin_name]
-  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} { return {} }
-  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return {} }
-  return [list $pin_name [$iterm getNet]]
-}
-
-proc count_violations {report} {
-  if {![file exists $report]} { return 0 }
-  set handle [open $report]
-  set count [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  return $count
-}
-
-set full 1
-if {[dict size $touched] <= $incremental_limit} {
-  clear_wires [dict values $touched]
-  puts "ECO: [dict size $touched] touched signal nets lose their wires, the others keep theirs"
-  # Twice in run F5 the first start stopped on DRT-1231 at the same SE pin
-  # of an unchanged register, after 14 and 16 minutes, while the full
-  # reroute of the same placement (run E3) had found access to every pin.
-  # The access points that the routing stage left in the database are kept
-  # for unchanged cells, so they are computed again for every cell first.
-  pin_access
-  step_done "pin access"
-  set routed 0
-  for {set start 1} {$start <= 3 && !$routed} {incr start} {
-    file delete $eco_report
-    if {[catch {
-      detailed_route \
-        -droute_end_iter 15 \
-        -output_drc $eco_report \
-        -drc_report_iter_step 5 \
-        -verbose 1
-    } message]} {
-      set net ""
-      if {[regexp {DRT-1231} $message]} {
-        lassign [no_access_net $flow_build/logs/5_3_eco.log] pin_name net
-      }
-      if {$net eq ""} {
-        puts "ECO: the incremental route stopped: $message"
-        break
-      }
-      puts "ECO: start $start found no access to $pin_name, [$net getName] loses its wires too"
-      clear_wires [list $net]
-    } else {
-      set routed 1
-    }
-  }
-  step_done "ECO route of the touched nets"
-  set violations [count_violations $eco_report]
-  if {$routed && [design_is_routed] && $violations <= $incremental_faults} {
-    set full 0
-    puts "ECO: the touched nets routed with $violations violations"
-  } else {
-    puts "ECO: the incremental route is not taken (finished $routed, $violations violations); every signal net is routed again"
-  }
-}
-
-if {$full} {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-  puts "ECO: $destroyed signal nets lose their wires"
-  file delete $eco_report
-  detailed_route \
-    -droute_end_iter 15 \
-    -output_drc $eco_report \
-    -drc_report_iter_step 5 \
-    -verbose 1
-  step_done "ECO route"
-}
-
-if {![design_is_routed]} {
-  utl::error FLW 603 "Nets are left unrouted after the ECO route."
-}
-set violations 0
-if {[file exists $eco_report]} {
-  set handle [open $eco_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-puts "ECO route: $violations violations left, see $eco_report"
-
-report_design_area
-write_db $::env(STAGE_OUTPUT)
-
-# EXTRACTED TIMING
-# Extraction drops the router's patches, so it follows the write.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef [file rootname $::env(STAGE_OUTPUT)].spef
-read_spef -corner slow [file rootname $::env(STAGE_OUTPUT)].spef
-read_spef -corner fast [file rootname $::env(STAGE_OUTPUT)].spef
-step_done extraction
-report_figures "after the ECO"
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/eco_procs.tcl
 
 set block [ord::get_db_block]
 
@@ -40,56 +41,11 @@ if {[dict size $faults] == 0} {
   exit
 }
 
-# The router names the pin without access only in the log, as
-# "[ERROR DRT-1231] Pin NAME does not have access point"; the error that
-# reaches the script holds the code alone. The last such line gives the pin
-# and its net, or nothing if the log has none.
-proc no_access_net {log} {
-  if {![file exists $log]} { return {} }
-  set handle [open $log]
-  set lines [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  if {[llength $lines] == 0} { return {} }
-  set pin_name [lindex $lines end]
-  set slash [string last / $pin_name]
-  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} { return {} }
-  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return {} }
-  return [list $pin_name [$iterm getNet]]
-}
-
-proc clear_wires {nets} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-}
-
 set fix_report $flow_build/reports/route_fix_drc.rpt
 clear_wires [dict values $faults]
-set routed 0
-for {set start 1} {$start <= 3 && !$routed} {incr start} {
-  if {[catch {
-    detailed_route \
-      -droute_end_iter 15 \
-      -output_drc $fix_report \
-      -verbose 1
-  } message]} {
-    set net ""
-    if {[regexp {DRT-1231} $message]} {
-      lassign [no_access_net $flow_build/logs/5_4_route_fix.log] pin_name net
-    }
-    if {$net eq ""} {
-      utl::error FLW 802 "The route fix stopped: $message"
-    }
-    puts "route fix: start $start found no access to $pin_name, [$net getName] loses its wires too"
-    clear_wires [list $net]
-  } else {
-    set routed 1
-  }
-}
+set routed [route_starts $fix_report route_fix]
 if {!$routed} {
-  utl::error FLW 803 "The route fix did not finish in three starts."
+  utl::error FLW 803 "The route fix did not finish (see route_fix_start*.log)."
 }
 if {![design_is_routed]} {
   utl::error FLW 804 "Nets are left unrouted after the route fix."

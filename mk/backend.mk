@@ -37,11 +37,16 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/4_1_cts.odb $(call src,flow/global_route
 $(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb $(call src,flow/detail_route.tcl) $(BACKEND_COMMON)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_detail_route.odb $(call src,flow/eco.tcl flow/wire_rc.tcl) $(BACKEND_COMMON)
-	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_3_eco.log flow/eco.tcl
+# The ECO is two stages: the repair, which lists beside its database the
+# nets to route again, and the route.
+$(BUILD)/5_3_eco_repair.odb: $(BUILD)/5_2_detail_route.odb $(call src,flow/eco.tcl flow/eco_procs.tcl flow/wire_rc.tcl) $(BACKEND_COMMON)
+	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_3_eco_repair.log flow/eco.tcl
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco_repair.odb $(call src,flow/eco_route.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
+	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_3_eco.log flow/eco_route.tcl
 
 # The faults that the ECO's reroute leaves are routed again alone.
-$(BUILD)/5_4_route_fix.odb: $(BUILD)/5_3_eco.odb $(call src,flow/route_fix.tcl) $(BACKEND_COMMON)
+$(BUILD)/5_4_route_fix.odb: $(BUILD)/5_3_eco.odb $(call src,flow/route_fix.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_4_route_fix.log flow/route_fix.tcl
 
 # FINAL DATABASE AND GDS
