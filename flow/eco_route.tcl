@@ -23,21 +23,21 @@ close $handle
 puts "ECO route: [dict size $touched] touched signal nets"
 
 # WIRES
-# The router works over the whole block even when most wires are left.
-# With the wires kept on all but 8,930 nets, it stopped in its third pass
-# on two SI pins whose nets had kept theirs (DRT-1231), and a second start
-# with those two cleared was at 18,050 violations after four passes (3,464
-# in the routing stage). Every signal net was therefore routed again from
-# its guide, which took about two and a half hours. Now that the
-# global-route stage repairs on wire values fitted to extraction, the ECO's
-# change is expected to be small, so a change of at most 6,000 nets, well
-# under the 8,930 above, is routed alone first, with every other wire kept:
-# a net whose pin the router finds no access to (DRT-1231) loses its wires
-# too before the next of at most three starts. If that does not finish, or leaves more than 20
-# violations, every signal net is routed again from its guide, as before.
-# The wires go only once the incremental global route has closed: with
-# 5,103 nets cleared before it, it spent over 20 minutes in maze routing.
-set incremental_limit 6000
+# The router works over the whole block even when most wires are kept, and
+# its first passes then cost as much as those of a full route. Two large
+# changes did not converge with the other wires kept: E3 (all but 8,930
+# nets kept) was at 18,050 violations after four passes, and F5 (3,032 nets
+# cleared, commit b009f7c) went from 39,604 after the first pass to 13,682
+# after the ninth, against 821 for the full route of F4 at its eighth. A
+# change of at most 1,000 nets, a third of F5's, is therefore routed alone
+# first, with every other wire kept; anything larger, a route that does not
+# finish, or one that leaves more than 20 violations, is followed by the
+# full reroute: every signal net routed again from its guide, about two and
+# a half hours for F4. A start that stops on DRT-1231 at a pin whose net
+# kept its wires clears that net, and the next of at most three starts
+# begins again (in F5 the second start stopped so in its third pass, at an
+# SI pin of g_lane[0].u_lane.addend[13]).
+set incremental_limit 1000
 set incremental_faults 20
 set eco_report $flow_build/reports/eco_drc.rpt
 
