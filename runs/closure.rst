@@ -592,37 +592,117 @@ alone, with every other wire kept:
        cell pins (none without one), and the route still stopped after 16 minutes on DRT-1231 at
        the same pin; fell back to the full reroute
 
-The full reroute of the same placement (E3) met no DRT-1231. Start 4 rules out the stored
-access points: the pin has access, but its net, the scan-enable net ``net11113``, was not
-among the 3,032 and kept its wires, so the likely cause is that kept route, not the pin.
-Which change near the register breaks the kept route is not found yet. The repaired database
-and the list of the 3,032 nets are kept (``5_3_eco_repaired.odb``, ``reports/eco_touched.txt``),
-so the next trials of the route need not repeat the 45-minute repair. An earlier start, from the main
-checkout at commit e80acbd, stopped with a Tcl error in its second repair round when its
-script was edited on disk while it ran; the runs now go from checkouts of their own.
+Start 4 ruled out the stored access points. A probe on the repaired database then compared
+every cell pin's preferred access point with the routing stage's: 136 pins had changed, all of
+them on the 3,032 nets, and the failing SE pin's was unchanged, as were the cells within 3 um
+of its register. So the neighbour rule keeps the access of changed cells consistent, but the
+stop at ``live[10]`` has another cause inside the router, which is not known. The sign-off
+tool's notes report the same stop on untouched nets in an ECO and clear those nets' wires
+too, which is what the stage does.
+
+At commit b009f7c the ECO became two stages, the repair (``5_3_eco_repair.odb`` with the
+list of touched nets beside it) and the route, so that a route that stops starts again
+without the 45-minute repair. Each router start copies its messages to a file of its own,
+which is closed before it is read, and the extra pin-access call is gone. F5's route then
+ran from the kept repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - nets without wires
+     - what happened
+   * - 5.1
+     - 3,032
+     - stopped in the first pass on DRT-1231 at ``g_bank[1].u_bank.live[10]/SE``; the pin was
+       read from the start's messages and its net ``net11113`` lost its wires too
+   * - 5.2
+     - 3,033
+     - 33,708 violations after the first pass and 13,073 after the second, then stopped in
+       the third on DRT-1231 at the SI pin of ``g_lane[0].u_lane.addend[13]``, whose net
+       ``_008759_`` lost its wires too
+   * - 5.3
+     - 3,034
+     - 39,604, 18,968, 17,644, 15,322, 14,623, 14,209, 13,955, 13,814 and 13,682 violations
+       after passes 1 to 9; stopped by hand, since 15 passes would have left over 20
+       violations and fallen back to the full reroute, which could not end within the time
+       left
+
+The retry works, but the route with the other wires kept does not converge here: F4's full
+route had 821 violations after its eighth pass, where start 5.3 had 13,814, and each of its
+passes cost as much as a full route's (18 and 17 minutes for the first two). With E3's
+18,050 after four passes, two large changes have now failed the same way. Since commit
+8954b5f only a change of at most 1,000 nets, a third of F5's, is routed with the other wires
+kept; a larger one goes straight to the full reroute. F5 reached no final database.
 
 F6 is C10 routed: the routing stage of commit 533655d on C10's global-route database, at six
-threads. Its router counts per pass are above F4's, with the wider trunk wires and the cells
-that the global-route repair added (177 slew buffers, 173 setup buffers, 294 hold buffers):
+threads. Its first start ended with the previous stop; the stage was run again from the same
+database, and repeated the first start's counts exactly. Its router counts per pass are
+above F4's, with the wider trunk wires and the cells that the global-route repair added (177
+slew buffers, 173 setup buffers, 294 hold buffers):
 
 .. list-table::
    :header-rows: 1
 
    * - router violations after pass
-     - 0
      - 1
      - 2
      - 3
+     - 4
+     - 6
+     - 8
+     - 10
+     - 12
    * - F4
      - 38,713
      - 13,396
      - 13,047
      - 3,587
+     - 1,483
+     - 821
+     - 534
+     - 171
    * - F6
      - 55,867
      - 21,373
      - 20,852
      - 9,170
+     - 4,608
+     - 3,226
+     - 2,215
+     - 1,296
+   * - F6, Rect Only
+     - 3,417
+     - 2,229
+     - 2,119
+     - 1,490
+     - 1,143
+     - 900
+     - 760
+     - 694
+
+F4 had no Rect Only violation. In F6 they are 694 of the 1,296 left after the twelfth pass, on
+M4 and M5 with a few on M7, and in the router's report of the fifth pass all 1,143 lie on 157
+nets, every one of them a clock net of the rule ``CLOCK_TRUNK`` (the nets with the most:
+``clknet_2_2_0_u_accumulate.stage3_clock``, ``clknet_0_u_drain.g_response[0].entry_clock``).
+The cause is the rule: twice the width is 0.048 um on M4 and M5 and 0.064 um on M6 and M7,
+while the kit's technology LEF allows only the widths of its table on these layers
+(``LEF58_WIDTHTABLE``: 0.024, 0.12, 0.216 um and up on M4 and M5; 0.032, 0.16 um and up on M6
+and M7) and only rectangles (``LEF58_RECTONLY``), which the joints of such a wire with the vias
+and branches of the default width most likely break. The trunk probe and C10 judged the rule on
+global route's estimates, which see neither property. The rule has to go; the next tree must
+keep the trunk wires legal and still short:
+
+- Spacing alone (``-spacing "M4:M7 *2"``, the width as drawn) is legal and lowers the coupling
+  capacitance. Whether global route's estimates see spacing was not checked; an extracted route
+  does.
+- The fitted values make M6 and M7 about 35% less resistive than M4 and M5 (18.0 and 18.9
+  against 27.6 and 28.7 ohm/um, ``flow/wire_rc.tcl``), so the trunks could go up: the clock
+  nets' layer range starts at M4 today (``min_clock_routing_layer``). Probe L1
+  (``scripts/probes/clock_layers.tcl``) ran global route on F6's tree database with that range
+  at M6 to M7 and without the rule. It met overflow that 20 extra rounds had not removed when
+  this was written, against 5 rounds for F6's own global route. Whether the range also reaches
+  the leaf nets, which would explain it, is not settled.
 
 Not done
 --------
