@@ -283,6 +283,37 @@ count is the detailed router's own violation count.
      - 0
      -
      - 22,424 um2
+   * - F5
+     - ECO stage on F4's routed database: repair as in E3, then the route of its 3,032
+       touched nets with the other wires kept (commit b009f7c); its third start was stopped
+       by hand after nine passes, since it was not converging
+     - ECO route, 9 of 15 passes
+     - +1.1 (repair)
+     -
+     - +8.2 (SS), +5.0 (FF) (repair)
+     -
+     - 13,682 (router)
+     -
+   * - F6
+     - C10 routed (routing stage of commit 533655d at six threads), extracted; the ECO's
+       repair on it was stopped before it finished
+     - detailed routing, 16 passes
+     - -15.3
+     - -165
+     - -7.3
+     - 0
+     - 745 (router), 562 of them Rect Only on the trunk rule's nets
+     - 22,424 um2
+   * - L1
+     - probe on F6's tree database: global route with the clock nets' layer range at M6 to M7
+       and no trunk rule
+     - global route
+     -
+     -
+     -
+     - not removed after 25 extra rounds; stopped
+     -
+     -
 
 Records:
 
@@ -294,5 +325,7 @@ Records:
 - `wire_rc.rst <wire_rc.rst>`_: the flow's wire RC against F1's extraction
 - `views.rst <views.rst>`_: the hand-off views and their read-backs, on F1
 - `closure.rst <closure.rst>`_: F2 and F4n, the misses of F1 by class, cause, fix and figures;
-  the fitted wire values at global route and the trunk rule (G1, C9, C10)
+  the fitted wire values at global route and the trunk rule (G1, C9, C10), the ECO's route and
+  the trunk rule's routing faults (F5, F6, L1)
+- ``f6_route.txt``: excerpts of F6's routing log and clock-slew figures
 - ``signoff.csv``: the main figures of the last whole run, written by ``signoff run --record``

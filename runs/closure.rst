@@ -636,8 +636,8 @@ passes cost as much as a full route's (18 and 17 minutes for the first two). Wit
 kept; a larger one goes straight to the full reroute. F5 reached no final database.
 
 F6 is C10 routed: the routing stage of commit 533655d on C10's global-route database, at six
-threads. Its first start ended with the previous stop; the stage was run again from the same
-database, and repeated the first start's counts exactly. Its router counts per pass are
+threads. Its first start was cut off before the end; the stage ran again from the same
+database and repeated that start's counts exactly. Its router counts per pass are
 above F4's, with the wider trunk wires and the cells that the global-route repair added (177
 slew buffers, 173 setup buffers, 294 hold buffers):
 
@@ -653,6 +653,7 @@ slew buffers, 173 setup buffers, 294 hold buffers):
      - 8
      - 10
      - 12
+     - 16
    * - F4
      - 38,713
      - 13,396
@@ -662,6 +663,7 @@ slew buffers, 173 setup buffers, 294 hold buffers):
      - 821
      - 534
      - 171
+     - 15
    * - F6
      - 55,867
      - 21,373
@@ -671,6 +673,7 @@ slew buffers, 173 setup buffers, 294 hold buffers):
      - 3,226
      - 2,215
      - 1,296
+     - 745
    * - F6, Rect Only
      - 3,417
      - 2,229
@@ -680,9 +683,10 @@ slew buffers, 173 setup buffers, 294 hold buffers):
      - 900
      - 760
      - 694
+     - 562
 
-F4 had no Rect Only violation. In F6 they are 694 of the 1,296 left after the twelfth pass, on
-M4 and M5 with a few on M7, and in the router's report of the fifth pass all 1,143 lie on 157
+F4 had no Rect Only violation. In F6 they are 562 of the 745 left after the last pass, on M4
+and M5 with a few on M7, and in the router's report of the fifth pass all 1,143 lie on 157
 nets, every one of them a clock net of the rule ``CLOCK_TRUNK`` (the nets with the most:
 ``clknet_2_2_0_u_accumulate.stage3_clock``, ``clknet_0_u_drain.g_response[0].entry_clock``).
 The cause is the rule: twice the width is 0.048 um on M4 and M5 and 0.064 um on M6 and M7,
@@ -700,9 +704,24 @@ keep the trunk wires legal and still short:
   against 27.6 and 28.7 ohm/um, ``flow/wire_rc.tcl``), so the trunks could go up: the clock
   nets' layer range starts at M4 today (``min_clock_routing_layer``). Probe L1
   (``scripts/probes/clock_layers.tcl``) ran global route on F6's tree database with that range
-  at M6 to M7 and without the rule. It met overflow that 20 extra rounds had not removed when
-  this was written, against 5 rounds for F6's own global route. Whether the range also reaches
+  at M6 to M7 and without the rule. It met overflow, and was still in its 25th extra round after
+  more than 40 minutes when it was stopped, against 5 rounds for F6's own global route. Whether the range also reaches
   the leaf nets, which would explain it, is not settled.
+
+F6's extraction at the end of its routing stage (excerpts in ``f6_route.txt``) is the first of
+a netlist that global route repaired on the fitted values. Setup is -15.3 ps at SS (TNS -165
+ps), against -102.4 ps (TNS -15.4 ns) for F4; hold is -7.3 ps, against -39.7 ps; 91 pins exceed
+the slew limit (worst 395.3 ps at ``_078541_/C``), against 117. The port registers stand at
+most 42.2 ps from the mean, inside the 58.8 ps window. So the fitted values close most of the
+gap between global route and extraction that class 3 named, and what is left is the ECO's to
+repair. The project's clock-slew script, run on the routed database with that extraction at
+each corner's Liberty, finds 35 tree pins over 80 ps at SS (worst 111.9 ps at
+``clkbuf_copy_7/A``, a driver copy of the tree stage), 15 at TT and 15 at FF, against 65, 25 and 17 for F4n
+(worst 120.9 ps); the others that it names first are the root buffer's input (80.2 ps) and the
+inputs of buffers on the ingress entries', the accumulator's and the lanes' stage-4 gated
+trees. These wires include the trunk rule's illegal ones, so the figure is what the rule would
+give, not what a legal tree will. The ECO's repair of F6 began at commit 8fe3349 and was
+stopped before it finished; F6 as a whole cannot be signed off with the trunk rule's faults.
 
 Not done
 --------
@@ -711,10 +730,7 @@ Not done
   timing worse (E1) and then better (E2, -59.6 ps), and on F4 it repaired everything on its
   estimates (E3, F5) but no reroute of it has yet been extracted; the route-fix stage has not
   run yet.
-- The tree stage's trunk rule and last-level copies through routing and extraction (F6): the
-  figures above are global-route estimates, between which F4's extraction lay.
-- The global-route stage's repair on the fitted values through routing and extraction (F6):
-  whether the extracted timing of its netlist is nearly met is not yet known.
-- The incremental route of the ECO: it has not yet finished once (DRT-1231 at a pin whose net
-  kept its wires, see above).
+- A legal trunk rule, through routing and extraction (see above).
+- The ECO on a netlist that global route repaired on the fitted values (F6's repair was
+  stopped), and the ECO's full reroute through extraction.
 - The DRC figures come from the kit deck on the windows that sign-off samples (94 of 468).

@@ -28,12 +28,14 @@ drop, the kit's DRC, equivalence, the bench, coverage and mutants pass.
 
 Since F4n the flow has three changes that no whole run has taken yet. The global-route stage
 repairs on wire values fitted to extraction, which read F4's routing -79.4 ps where the
-platform's read 0.0 ps (extracted: -102.4 ps). The tree stage routes every trunk net at twice
-the width and gives long last-level nets a copy of their driver. The ECO stage routes a small
-change alone, with the other wires kept. Run C10 took the first two to global route (setup
-+0.1 ps and hold +4.4 ps on the fitted values; 93 tree pins over 80 ps on those values against
-F4's 261), and run F6 is routing it; run F5 is taking the ECO on F4. See
-[runs/closure.rst](runs/closure.rst).
+platform's read 0.0 ps (extracted: -102.4 ps); routing run F6, the first to take it,
+extracts at -15.3 ps. The tree stage gives long last-level nets a copy of their driver, and
+routes every trunk net at twice the width; F6 showed that this width is not one of the kit's
+allowed widths on M4 to M7, and left Rect Only faults on the rule's nets (562 of its 745
+router violations), so the rule must be replaced. The
+ECO stage is now two stages, the repair and the route, and routes a change of at most 1,000
+nets with the other wires kept; run F5 showed that a larger one (3,032 nets) does not
+converge so. See [runs/closure.rst](runs/closure.rst).
 
 ## Targets and results
 
@@ -127,24 +129,22 @@ Open, with the next step for each:
 - setup in the S4 loop (-102.4 ps), hold (-40.2 ps) and signal slew: the global-route stage
   now repairs on the fitted wire values (C10: +0.1 ps and +4.4 ps on them), and the ECO stage
   repairs what the extraction still shows (E3 and F5: +1.1 ps, +8.2 ps at SS and +5.0 ps at FF,
-  no slew violation on its estimates). Next: F6's routing and extraction, then its ECO.
-- the ECO's route: the full reroute of every signal net takes over two hours; the route of the
-  touched nets alone stopped three times on DRT-1231 at the scan-enable pin of an unchanged
-  register whose net kept its wires (F5), also with pin access computed again for every cell,
-  so the stage fell back to the full reroute. Next: find which change breaks that kept route,
-  on the repaired database that the stage now keeps.
+  no slew violation on its estimates). F6, the first routed run of a netlist repaired on the
+  fitted values, extracts at -15.3 ps setup, -7.3 ps hold and 91 slew pins (F4: -102.4 ps,
+  -39.7 ps, 117). Next: the ECO on such a run, then its reroute.
+- the ECO's route: a change of more than 1,000 nets goes to the full reroute of every signal
+  net, over two hours for F4. The route with the other wires kept, tried on F5's 3,032 nets,
+  stopped twice on DRT-1231 at pins whose nets had kept their wires; it now clears such a net
+  and starts again, but its third start was still at 13,682 violations after nine passes.
+- clock-tree slew and the trunk rule: F6's routed tree has 35 pins over 80 ps at SS (worst
+  111.9 ps; F4n: 65, 120.9 ps), but the rule of twice the width must give way to a legal one, spacing alone or trunks on M6 and M7 (35% less resistive on the fitted values); probe
+  L1 of the M6 to M7 range met overflow at global route that 25 extra rounds did not remove. Next: find whether that range
+  reaches the leaf nets, and judge both on an extracted route of the tree.
 - routing faults and LVS shorts (15 and 4 in F4n): the route-fix stage reroutes the nets that
   the ECO's last report names; it has not run yet.
-- clock-tree slew: trunk nets now route at twice the width, and long last-level nets get a
-  copy of their driver (C10: 93 tree pins over 80 ps on the fitted estimates at global route,
-  against 261 for F4's tree; 48 against 101 on the platform's values). The port registers then
-  stand 51.2 ps from the mean on the fitted values, within the 58.8 ps window but with less
-  margin. Not yet routed and extracted.
 - a clean `make signoff` from one commit, then release 1.0 with `signoff run --release`. With
   the full reroute in the ECO, that takes about 7.5 hours, so the stages are kept by content
   and a run can go on from the last stage built.
-
-When this commit was written, F5's full reroute and F6's routing stage were still running.
 
 ## Using it
 
@@ -165,10 +165,10 @@ ASAP7 kit.
 | `make depths` | the bench's throughput at every `INGRESS_DEPTH` from 2 to 6 |
 | `make fourstate` | the four-state reset check in Icarus, and its bad case |
 
-Stages run at `THREADS` threads (4 by default, as for every run). Detailed routing, the ECO
-and the route fix always run at six, because the router's result depends on its thread
+Stages run at `THREADS` threads (4 by default, as for every run). Detailed routing, the ECO's
+repair and route and the route fix always run at six, because the router's result depends on its thread
 count. F4n did not take the ECO or the route-fix stage: its final database is the routed one,
-filled and extracted, so a clean `make signoff` runs two stages more than F4n did.
+filled and extracted, so a clean `make signoff` runs three stages more than F4n did.
 A stage is redone when the content of a source that it reads changes, not when only its date
 does: each source has an MD5 stamp under build/content that is rewritten only when the sum
 changes, so a new checkout over a kept build folder redoes nothing that it does not have to.
