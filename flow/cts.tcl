@@ -710,18 +710,20 @@ report_tns
 report_port_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# WIDE TRUNKS
+# TRUNK SPACING
 # A clock net of 150 um on M5 has about 4.3 kohm and 32 fF of wire with the
 # values fitted to extraction, an RC product of some 140 ps, so its far end
-# sees a slow edge whatever drives it. Every
-# net of the trees that drives a buffer, inverter or gate therefore gets
-# twice the width and twice the spacing on M4 to M7, where the clocks
-# route. On run F4's global-route database, with the platform's values,
-# this took the tree pins over 80 ps from 101 to 33 and the worst from 125.0
-# to 88.6 ps; three times the width gave 25 and 85.0 ps. The leaf nets
-# down to the register pins keep the default rule. The placement estimates
-# of this stage do not see the rule; global routing's do.
-create_ndr -name CLOCK_TRUNK -spacing "M4:M7 *2" -width "M4:M7 *2"
+# sees a slow edge whatever drives it. Every net of the trees that drives a
+# buffer, inverter or gate therefore gets twice the spacing on M4 to M7,
+# where the clocks route, which takes off part of its coupling capacitance.
+# Its width stays as drawn: the kit allows only the widths of its table on
+# these layers (0.024, 0.12, 0.216 um and up on M4 and M5; 0.032, 0.16 um
+# and up on M6 and M7) and only rectangles, and a rule of twice the width
+# left 562 Rect Only faults on the trunk nets in routing run F6. The leaf
+# nets down to the register pins keep the default rule. Global routing
+# reserves the spacing; its estimates and those of this stage do not see
+# the lower capacitance, which only extraction shows.
+create_ndr -name CLOCK_TRUNK -spacing "M4:M7 *2"
 set trunk_rule [$block findNonDefaultRule CLOCK_TRUNK]
 set trunks 0
 foreach net [clock_nets] {
@@ -733,7 +735,7 @@ foreach net [clock_nets] {
   $net setNonDefaultRule $trunk_rule
   incr trunks
 }
-puts "wide trunks: $trunks clock nets on CLOCK_TRUNK"
+puts "trunk spacing: $trunks clock nets on CLOCK_TRUNK"
 report_tree_slew
 
 write_db $::env(STAGE_OUTPUT)
