@@ -315,6 +315,38 @@ count is the detailed router's own violation count.
      -
      -
 
+   * - N1
+     - probe: a small placed design of the same stack routed with each trunk rule (twice the
+       width and spacing; the kit's widths 0.12 and 0.16 um with twice the spacing; twice the
+       spacing alone), clock layers M4 to M7 and M6 to M7
+     - detailed routing
+     -
+     -
+     -
+     -
+     - 0 for each rule on M4 to M7; 18 Rect Only for twice the width on M6 to M7
+     - 1,322 cells
+   * - C11
+     - F4's placement; tree stage of commit e78dd3c (trunk rule of twice the spacing, width as
+       drawn) and global route repairing on the fitted values; stopped by the stage's hold
+       limit (-5 ps)
+     - global route, fitted values
+     - -15.3
+     - -69
+     - -16.8
+     - 0
+     -
+     - 22,494 um2
+   * - C12
+     - C11 with the long branches halved (``CTS_BRANCH_LENGTH`` 60 um, as in probe C8)
+     - global route, fitted values
+     - -21.4
+     - -168
+     - +1.1
+     - 0
+     -
+     - 22,560 um2
+
 Records:
 
 - `placement.rst <placement.rst>`_: P1 to P4, the path from -1.5 ns to a met placement
@@ -326,6 +358,6 @@ Records:
 - `views.rst <views.rst>`_: the hand-off views and their read-backs, on F1
 - `closure.rst <closure.rst>`_: F2 and F4n, the misses of F1 by class, cause, fix and figures;
   the fitted wire values at global route and the trunk rule (G1, C9, C10), the ECO's route and
-  the trunk rule's routing faults (F5, F6, L1)
+  the trunk rule's routing faults (F5, F6, L1), the legal trunk rule (N1, C11, C12)
 - ``f6_route.txt``: excerpts of F6's routing log and clock-slew figures
 - ``signoff.csv``: the main figures of the last whole run, written by ``signoff run --record``

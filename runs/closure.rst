@@ -723,6 +723,167 @@ trees. These wires include the trunk rule's illegal ones, so the figure is what 
 give, not what a legal tree will. The ECO's repair of F6 began at commit 8fe3349 and was
 stopped before it finished; F6 as a whole cannot be signed off with the trunk rule's faults.
 
+The trunk rule after F6, probe N1 and trees C11 and C12
+-------------------------------------------------------
+
+Which nets are slow. ``scripts/probes/slow_tree_nets.tcl`` on F6's routed database and its
+extraction at SS lists the 19 nets of the clk tree with a load over 70 ps. They are of three
+kinds:
+
+- the first net of each ingress entry's gated tree (``clkbuf_0_u_ingress.g_entry[k].entry_clock``,
+  a BUFx12f with four loads whose pins span 188 to 203 um); its far loads are the tree
+  stage's driver copies, 96 to 101 um away, at 83.0 to 111.9 ps;
+- the level-1 and level-2 nets of the accumulator's gated trees (``stage3_clock``,
+  ``stage4_clock``, ``result_clock``), spanning 137 to 203 um, at 70 to 98 ps, and the
+  builder's own long-wire buffers from the root (``wire11137``, ``wire11138``, loads 136 to
+  157 um away, 75 to 80 ps);
+- the first nets of the lane 22 and lane 26 stage4 gates, which span only 56 and 62 um and
+  still read 82.0 and 100.0 ps.
+
+So the cause is the length of the trunk nets, as the rule's comment said, and the fix is to
+make them shorter or less resistive with wires that the kit allows.
+
+Probe N1 (``scripts/probes/ndr_route/run.sh``) routed a small placed design of the same
+stack (1,322 cells in a 150 um core, a tree of seven BUFx12f trunk nets 40 to 100 um long
+under M5 to M7 straps), four threads, once for each rule on the trunk nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule on the trunk nets
+     - clock layers
+     - Rect Only after the first pass
+     - violations at the end
+     - widths drawn on M4 and M5
+   * - twice the width and spacing (F6's rule)
+     - M4 to M7
+     - 35
+     - 0
+     - 0.048 um (not in the table)
+   * - twice the width and spacing (F6's rule)
+     - M6 to M7
+     - 213
+     - 18, all Rect Only (3 on M4, 15 on M5), after all 64 passes
+     - 0.048 um
+   * - 0.12 um on M4 and M5, 0.16 um on M6 and M7, twice the spacing
+     - M4 to M7
+     - 33
+     - 0
+     - 0.120 um
+   * - the same
+     - M6 to M7
+     - 30
+     - 0
+     - 0.120 and 0.160 um
+   * - twice the spacing, width as drawn
+     - M4 to M7
+     - 0
+     - 0
+     - 0.024 um
+
+The spacing rule never made a Rect Only fault. The kit's widths made some in the first
+passes, which the router then cleared; F6's rule did too where it had room, and stuck where
+it had not, as in F6. The router drew 0.048 um wires and counted no fault for their width, so
+its count is no evidence of the width table: only the kit's DRC is. That check was started on
+the probe's layout and stopped at the probe's time limit without a result. The probe also
+settles L1's open question: a clock net that drives register pins routes on the signal
+layers, and only nets that drive buffers alone follow the clock layer range, so L1's overflow
+came from the trunk nets on M6 and M7 alone. The probe's design is sparse (M4 and above under
+1% used), so a crowded block may converge less readily.
+
+Commit e78dd3c therefore keeps ``CLOCK_TRUNK`` with twice the spacing and the drawn width.
+Two trees were built from F4's placement with it, each followed by the global-route stage
+(four threads each, side by side): C11 is the tree stage of that commit, and C12 adds the long
+branch halving of probe C8 (``CTS_BRANCH_LENGTH`` 60 um, ``flow/cts_branches.tcl``).
+
+At global route, with the fitted values that the stage repairs on
+(``scripts/probes/route_estimates.tcl`` and the stage's own report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - tree pins over 80 ps, fitted values
+     - port registers from the mean (58.8 ps)
+     - setup, hold after the stage's repair
+     - hold buffers of the stage
+   * - C10 (F6's tree, twice the width)
+     - 93, worst 113.7 ps
+     - +51.2 ps
+     - +0.1, +4.4 ps
+     - 294
+   * - C11, twice the spacing
+     - 138, worst 178.2 ps
+     - +78.1 ps
+     - -15.3, -16.8 ps
+     - 42
+   * - C12, C11 with the long branches halved
+     - 30, worst 131.5 ps
+     - +77.6 ps
+     - -21.4, +1.1 ps
+     - 242
+
+On these estimates both trees miss the port window by about 19 ps, and C11 misses the stage's
+hold limit (-5 ps): its worst hold path runs inside the accumulator, from
+``g_select[9].gap[2]`` to ``operand3_data[292]``, with the capture clock 110 ps after the
+launch clock at FF. The stage stopped on that limit, as it should.
+
+Whether these clock figures are real is the question. The wire RC record found that the
+global-route estimate puts the clock trees about 100 ps late on average, with 12.5 ps of
+scatter from register to register that extraction does not have, since it reads every net
+with one set of layer values that carry the signal nets' routing factor. F6 bore that out: 93
+tree pins over 80 ps at global route against 35 on its extraction, and the port registers at
++51.2 ps against +42.2 ps. Probe ``scripts/probes/clock_estimates.tcl`` reads a global-route
+database twice: as the stage does, and with the trunk nets (598 in C11, 827 in C12) estimated
+as at placement with the clock wire values, which the wire RC record found within 4% of
+extraction for long clock nets, and every other net from its guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route database
+     - estimate of the trunk nets
+     - setup
+     - hold
+     - tree pins over 80 ps
+     - port registers from the mean
+   * - C11
+     - guides, fitted values
+     - -15.6 ps
+     - -16.8 ps
+     - 138, worst 178.2 ps
+     - +78.1 ps
+   * - C11
+     - as at placement, clock values
+     - +47.1 ps
+     - -59.8 ps
+     - 34, worst 101.7 ps
+     - +40.4 ps
+   * - C12
+     - guides, fitted values
+     - -21.4 ps
+     - +1.2 ps
+     - 30, worst 131.5 ps
+     - +77.6 ps
+   * - C12
+     - as at placement, clock values
+     - +48.9 ps
+     - -70.8 ps
+     - 0, worst 79.2 ps
+     - +45.6 ps
+
+With the trunks read as at placement, C12 has no tree pin over 80 ps and its port registers
+stand within the window, but hold falls to -70.8 ps at the SRAMs' write data inputs
+(``g_bank[3].u_bank.u_data_low`` ``wd_in``, 50 ps of hold time in the macro's view), whose
+clock now arrives 110 ps after the launching registers': the macros' leaf nets are not trunk
+nets and stay on the slower estimate, so the mixed reading is not consistent either. Neither
+reading is extraction, so both trees were routed to settle it (F7a and F7b below). C11's
+route starts from the database that its global-route stage wrote when it stopped
+(``5_1_global_route_failed.odb``), as a probe.
+
+F7a and F7b are C11 and C12 routed: the routing stage of commit e78dd3c, six threads each, side
+by side, followed by the ECO's repair.
+
 Not done
 --------
 
@@ -730,7 +891,7 @@ Not done
   timing worse (E1) and then better (E2, -59.6 ps), and on F4 it repaired everything on its
   estimates (E3, F5) but no reroute of it has yet been extracted; the route-fix stage has not
   run yet.
-- A legal trunk rule, through routing and extraction (see above).
+- A legal trunk rule through extraction: F7a and F7b are routing (see above).
 - The ECO on a netlist that global route repaired on the fitted values (F6's repair was
   stopped), and the ECO's full reroute through extraction.
 - The DRC figures come from the kit deck on the windows that sign-off samples (94 of 468).
