@@ -422,10 +422,12 @@ and moves the tree builder's dummy loads beside their drivers. A net of the last
 that spans more than 100 um gives its far group of leaf buffers a copy of its driver, fed from
 the same net, so the depth stays. A trunk wire of 150 um on M5 has some 4.3 kohm and 32 fF, so
 its far end is slow whatever drives it: every clock net that drives a buffer, inverter or gate
-is routed at twice the width and spacing on M4 to M7 (rule ``CLOCK_TRUNK``). That width is
-not one of the kit's allowed widths on these layers, and routing run F6 left Rect Only faults
-on the rule's nets, so the rule is to be replaced by a legal one (closure record, "The ECO's
-route, runs F5 and F6"). Every port
+is routed at twice the spacing on M4 to M7 (rule ``CLOCK_TRUNK``) to lower its coupling
+capacitance, and keeps the drawn width. Twice the width, the rule's first form, is not one of
+the kit's allowed widths on these layers and left Rect Only faults on the rule's nets in
+routing run F6; the kit's own widths (0.12 um on M4 and M5, 0.16 um on M6 and M7) routed clean
+in a small probe but have not been through the block (closure record, "The trunk rule after
+F6, probe N1 and trees C11 and C12"). Every port
 buffer sits at the core edge beside its pin, so that the wire a timing model lumps into its
 output load is short.
 
