@@ -8,8 +8,11 @@ BACKEND_COMMON = $(call src,flow/corners.tcl flow/settings.tcl $(FUNC_SDC) const
 CHECK_OPENROAD = PLATFORM_DIR=$(TECH) openroad -threads $(THREADS) -no_init -exit -no_splash
 
 # The detailed router's result depends on its thread count, so routing and
-# the ECO run at a fixed count whatever THREADS is.
-ROUTE_THREADS = 6
+# the ECO run at a fixed count whatever THREADS is. Twelve of the machine's
+# fifteen cores: C12's first routing pass reached 40% in 5.7 minutes at
+# twelve threads against 12.4 at six (that one beside another route), so
+# that the routing, the ECO's reroute and sign-off fit in a working day.
+ROUTE_THREADS = 12
 ROUTE_OPENROAD = $(OPENROAD_ENV) THREADS=$(ROUTE_THREADS) FUNC_SDC=$(FUNC_SDC) openroad -threads $(ROUTE_THREADS) -no_init -exit -no_splash
 
 .PHONY: flow-cts flow-route flow-eco flow-final flow-gds views scan-shift signoff-own signoff-own-cases
