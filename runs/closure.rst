@@ -881,8 +881,53 @@ reading is extraction, so both trees were routed to settle it (F7a and F7b below
 route starts from the database that its global-route stage wrote when it stopped
 (``5_1_global_route_failed.odb``), as a probe.
 
-F7a and F7b are C11 and C12 routed: the routing stage of commit e78dd3c, six threads each, side
-by side, followed by the ECO's repair.
+F7a and F7b are C11 and C12 routed with the routing stage of commit e78dd3c. They started at
+six threads each, side by side. Two routes side by side ran slowly (F7b's first pass took 42
+minutes), too slowly to end within the working day, so F7a, whose tree had missed the stage's hold limit,
+was stopped in its second pass, and the machine went to F6's ECO repair below and to F7b, which
+started again at twelve threads. At twelve threads the first pass reached 40% in 5.7 minutes,
+against 12.4 at six, with the same violation count (12,143) at that point; routing and the ECO
+run at twelve threads since commit 2912c5e.
+
+F6's ECO repair
+---------------
+
+The ECO's repair (``flow/eco.tcl`` of commit 8fe3349, unchanged since) ran on F6's routed
+database and extraction at six threads, as run F6e, in 10 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS
+     - hold at SS, FF
+     - slew violations
+   * - F6 extracted
+     - -15.3 ps
+     - -1.0, -7.3 ps
+     - 91
+   * - slew repair (59 buffers on 41 nets)
+     - -15.3 ps
+     - -1.0, -7.3 ps
+     - 0
+   * - setup repair (7 buffers, 4 cells resized)
+     - +1.3 ps
+     - -1.0, -7.3 ps
+     - 0
+   * - hold repair, then a second round of both
+     - +1.3 ps
+     - +8.0, +5.0 ps
+     - 0
+
+It changed 349 cells (85 moved, 148 hold buffers by the database's count, where the repair's
+closing messages say 7 and 3, 46 copies of clock leaf buffers, 35 long-wire,
+24 slew and 7 setup buffers, 4 resized), moved 242 of the tree builder's dummy loads beside
+their drivers, and named 221 nets from the routing stage's last report. That touches 782
+signal nets, and 2,024 with the nets of the 837 cells beside the changed ones, so the ECO's
+route would take the full reroute (limit 1,000). Against F4's ECO (E3 and F5: 558 cells, 3,032
+nets), the change is smaller because global route repaired on the fitted values. F6's
+tree keeps the rule of twice the width, which the kit does not allow, so F6e was not routed;
+its figures show what the ECO's repair does to a netlist of this flow.
 
 Not done
 --------

@@ -166,7 +166,7 @@ ASAP7 kit.
 | `make fourstate` | the four-state reset check in Icarus, and its bad case |
 
 Stages run at `THREADS` threads (4 by default, as for every run). Detailed routing, the ECO's
-repair and route and the route fix always run at six, because the router's result depends on its thread
+repair and route and the route fix always run at twelve (`ROUTE_THREADS`), because the router's result depends on its thread
 count. F4n did not take the ECO or the route-fix stage: its final database is the routed one,
 filled and extracted, so a clean `make signoff` runs three stages more than F4n did.
 A stage is redone when the content of a source that it reads changes, not when only its date
