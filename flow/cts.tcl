@@ -164,11 +164,19 @@ puts "split $split clock nets longer than $leaf_length um"
 detailed_placement
 estimate_parasitics -placement
 
-# Long branches above the leaves are halved only in probe C8 of the
-# closure record, which is not yet in the flow (see flow/cts_branches.tcl).
-if {[info exists ::env(CTS_BRANCH_LENGTH)] && $::env(CTS_BRANCH_LENGTH) ne ""} {
-  source flow/cts_branches.tcl
+# LONG BRANCHES
+# Above the leaves, a net that drives buffers and spans more than 60 um is
+# halved until it is short enough (flow/cts_branches.tcl, probe C8). With the
+# trunk rule at twice the spacing alone (tree C11), global route on the
+# fitted values read 138 tree pins over 80 ps and missed the stage's hold
+# limit; with the branches halved (C12) it read 30, and hold passed. The
+# port registers stood some 78 ps from the mean on those estimates in both,
+# and about 45 ps with the trunk nets read as at placement (closure record,
+# "The trunk rule after F6, probe N1 and trees C11 and C12").
+if {![info exists ::env(CTS_BRANCH_LENGTH)] || $::env(CTS_BRANCH_LENGTH) eq ""} {
+  set ::env(CTS_BRANCH_LENGTH) 60
 }
+source flow/cts_branches.tcl
 
 # CLOCK DRIVERS
 # Small gated trees leave some buffers far from their flops (70 um on the

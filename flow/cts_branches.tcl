@@ -1,7 +1,7 @@
 # LONG BRANCHES
-# Probe C8 of the closure record; not yet in the flow. flow/cts.tcl sources
-# this file only when CTS_BRANCH_LENGTH (um) is set, after the long leaves
-# are split and before the clock drivers are walked.
+# Probe C8 of the closure record, in the flow since tree C12. flow/cts.tcl
+# sources this file after the long leaves are split and before the clock
+# drivers are walked, with CTS_BRANCH_LENGTH (um) at 60 unless it is set.
 # Above the leaves, the builder's last level drives 9 to 16 leaf buffers
 # spread over up to 200 um, and the leaf buffers at its ends see 85 to
 # 95 ps of slew at SS on estimates. A net that drives buffers and spans

@@ -30,7 +30,7 @@ flow-cts: $(BUILD)/4_1_cts.odb
 flow-route: $(BUILD)/5_2_detail_route.odb
 flow-eco: $(BUILD)/5_4_route_fix.odb
 
-$(BUILD)/4_1_cts.odb: $(PLACED) $(call src,flow/cts.tcl) $(BACKEND_COMMON)
+$(BUILD)/4_1_cts.odb: $(PLACED) $(call src,flow/cts.tcl flow/cts_branches.tcl) $(BACKEND_COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/4_1_cts.log flow/cts.tcl
 

@@ -347,6 +347,27 @@ count is the detailed router's own violation count.
      -
      - 22,560 um2
 
+   * - F6e
+     - ECO repair (commit 8fe3349) on F6's routed database and extraction, six threads, 10
+       minutes; not routed, since F6's tree keeps the illegal trunk rule
+     - ECO repair
+     - +1.3
+     - 0
+     - +8.0 (SS), +5.0 (FF)
+     -
+     -
+     - 349 cells changed, 2,024 nets to route
+   * - F7a
+     - C11 routed from its stopped global-route database (commit e78dd3c, six threads beside
+       F7b), as a probe; stopped in its second pass to free the machine
+     - detailed routing, pass 2
+     -
+     -
+     -
+     -
+     - 43,845 (router, pass 1)
+     -
+
 Records:
 
 - `placement.rst <placement.rst>`_: P1 to P4, the path from -1.5 ns to a met placement
