@@ -26,16 +26,17 @@ slew on its estimates for F4 (run E3), but its reroute was stopped before the en
 route-fix stage after it has not run yet; a clean `make signoff` runs both, which F4n did not. Parasitics, power, the IR
 drop, the kit's DRC, equivalence, the bench, coverage and mutants pass.
 
-Since F4n the flow has three changes that no whole run has taken yet. The global-route stage
+Since F4n the flow has changes that no whole run has taken yet. The global-route stage
 repairs on wire values fitted to extraction, which read F4's routing -79.4 ps where the
 platform's read 0.0 ps (extracted: -102.4 ps); routing run F6, the first to take it,
-extracts at -15.3 ps. The tree stage gives long last-level nets a copy of their driver, and
-routes every trunk net at twice the width; F6 showed that this width is not one of the kit's
-allowed widths on M4 to M7, and left Rect Only faults on the rule's nets (562 of its 745
-router violations), so the rule must be replaced. The
-ECO stage is now two stages, the repair and the route, and routes a change of at most 1,000
-nets with the other wires kept; run F5 showed that a larger one (3,032 nets) does not
-converge so. See [runs/closure.rst](runs/closure.rst).
+extracts at -15.3 ps, and the ECO's repair of F6 (F6e) reads +1.3 ps of setup, +5.0 ps of hold
+and no slew violation on that extraction. The tree stage gives long last-level nets a copy of
+their driver and halves branches longer than 60 um (tree C12). Its trunk rule doubles the
+spacing and keeps the drawn width: twice the width, the first form, is not one of the kit's
+allowed widths on M4 to M7 and left Rect Only faults in F6 (562 of its 745 router
+violations). The ECO stage is two stages, the repair and the route, and routes a change of at
+most 1,000 nets with the other wires kept; run F5 showed that a larger one (3,032 nets) does
+not converge so. Routing and the ECO run at twelve threads. See [runs/closure.rst](runs/closure.rst).
 
 ## Targets and results
 
@@ -137,14 +138,19 @@ Open, with the next step for each:
   stopped twice on DRT-1231 at pins whose nets had kept their wires; it now clears such a net
   and starts again, but its third start was still at 13,682 violations after nine passes.
 - clock-tree slew and the trunk rule: F6's routed tree has 35 pins over 80 ps at SS (worst
-  111.9 ps; F4n: 65, 120.9 ps), but the rule of twice the width must give way to a legal one, spacing alone or trunks on M6 and M7 (35% less resistive on the fitted values); probe
-  L1 of the M6 to M7 range met overflow at global route that 25 extra rounds did not remove. Next: find whether that range
-  reaches the leaf nets, and judge both on an extracted route of the tree.
+  111.9 ps; F4n: 65, 120.9 ps), with a trunk rule that the kit does not allow. The rule now
+  doubles only the spacing (probe N1: no Rect Only), and long branches are halved: at global
+  route tree C12 reads 30 tree pins over 80 ps on the fitted values (C11, without the halving:
+  138), and none with the trunk nets read as at placement, whose clock values the wire RC
+  record found within 4% of extraction. Its port registers read +77.6 ps from the mean on the
+  fitted values and +45.6 ps so (window 58.8 ps). Next: C12's routing (F7b), whose extraction
+  settles both.
 - routing faults and LVS shorts (15 and 4 in F4n): the route-fix stage reroutes the nets that
   the ECO's last report names; it has not run yet.
 - a clean `make signoff` from one commit, then release 1.0 with `signoff run --release`. With
-  the full reroute in the ECO, that takes about 7.5 hours, so the stages are kept by content
-  and a run can go on from the last stage built.
+  the full reroute in the ECO, that was estimated at about 7.5 hours at six threads; at twelve
+  the first routing pass takes half as long, and a whole run has not been timed. The stages
+  are kept by content, so a run can go on from the last stage built.
 
 ## Using it
 
