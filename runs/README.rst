@@ -368,6 +368,17 @@ count is the detailed router's own violation count.
      - 43,845 (router, pass 1)
      -
 
+   * - F7b
+     - C12 routed (routing stage of commit e78dd3c, which the flow runs unchanged since
+       bb18176), at twelve threads after a start at six; cut off at the stop of the runs
+     - detailed routing, pass 8
+     -
+     -
+     -
+     - 0
+     - 1,650 (router, pass 7)
+     - 22,560 um2
+
 Records:
 
 - `placement.rst <placement.rst>`_: P1 to P4, the path from -1.5 ns to a met placement

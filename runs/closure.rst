@@ -887,7 +887,48 @@ minutes), too slowly to end within the working day, so F7a, whose tree had misse
 was stopped in its second pass, and the machine went to F6's ECO repair below and to F7b, which
 started again at twelve threads. At twelve threads the first pass reached 40% in 5.7 minutes,
 against 12.4 at six, with the same violation count (12,143) at that point; routing and the ECO
-run at twelve threads since commit 2912c5e.
+run at twelve threads since commit 2912c5e. F7b's router counts after each pass, against F4's
+and F6's; F7b was still routing when this record was written, and it is cut off at the stop of
+the machine's runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - router violations after pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - F4
+     - 38,713
+     - 13,396
+     - 13,047
+     - 3,587
+     - 2,012
+     - 1,483
+     - 975
+   * - F6 (twice the width)
+     - 55,867
+     - 21,373
+     - 20,852
+     - 9,170
+     - 6,202
+     - 4,608
+     - 3,852
+   * - F7b (C12, twice the spacing)
+     - 46,388
+     - 16,332
+     - 16,100
+     - 5,537
+     - 3,262
+     - 2,324
+     - 1,650
+
+F7b's first pass took 21.9 minutes at twelve threads and its fifth 8.2. It converges as F4's
+did, a pass or so behind, where F6 had stalled on Rect Only faults.
 
 F6's ECO repair
 ---------------
@@ -936,7 +977,7 @@ Not done
   timing worse (E1) and then better (E2, -59.6 ps), and on F4 it repaired everything on its
   estimates (E3, F5) but no reroute of it has yet been extracted; the route-fix stage has not
   run yet.
-- A legal trunk rule through extraction: F7a and F7b are routing (see above).
+- A legal trunk rule through extraction: F7b (C12) had not finished routing (see above).
 - The ECO on a netlist that global route repaired on the fitted values (F6's repair was
   stopped), and the ECO's full reroute through extraction.
 - The DRC figures come from the kit deck on the windows that sign-off samples (94 of 468).
