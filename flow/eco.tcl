@@ -125,15 +125,25 @@ step_done "second round"
 # has moved it (clkload164), and the tree stage's database holds 35 leaf
 # nets that span more than 50 um, up to 111 um. So each dummy load first
 # moves beside its driver, where it adds its pin but no wire. Then every
-# leaf net (driven by a buffer, driving no buffer but dummy loads and the
-# branch balance's delay stages) whose sinks span more than 50 um is halved
-# along its longer side until each part spans 50 um or less, and each part
-# but the one nearest the leaf buffer gets a copy of that buffer at its
-# centre, fed from the leaf buffer's own input net, as in the tree stage.
+# leaf net (driven by a buffer, driving no buffer but dummy loads, the
+# branch balance's delay stages and the builder's delay buffers) whose
+# sinks span more than 50 um is halved along its longer side until each
+# part spans 50 um or less, and each part but the one nearest the leaf
+# buffer gets a copy of that buffer at its centre, fed from the leaf
+# buffer's own input net, as in the tree stage.
 # This comes after the repair: cells and nets changed outside the resizer
 # leave the timer's parasitics in a state that the resizer refuses
 # (EST-0104), so nothing is timed from here until the reroute has been
 # extracted, which measures these nets with the rest.
+# The builder's delay buffers (delaybuf_*) count as sinks since run F8: the
+# branch balance raises late gates onto the net above them, after the tree
+# stage has halved its long branches, and so clknet_branch_129 came to hold
+# 18 sinks (eight gates, nine delay stages of the balance and
+# delaybuf_29_clk) over 34.6 x 59.4 um. It was the one net of F8's tree with
+# a load over 70 ps at SS on extraction, and all seven tree pins over 80 ps
+# at SS were on it (worst 88.6 ps, g_lane[5].u_lane.u_stage3_gate). No
+# other net of F8's repaired database changes with this: every other net
+# over 50 um that drives a buffer drives one that is not a sink here.
 set dummies 0
 foreach inst [$block getInsts] {
   if {![string match clkload* [$inst getName]]} continue
@@ -169,7 +179,7 @@ foreach net [clock_nets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] && ![regexp {^(clkbuf_gate_|clkload)} [[$iterm getInst] getName]]} {
+    } elseif {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] && ![regexp {^(clkbuf_gate_|clkload|delaybuf_)} [[$iterm getInst] getName]]} {
       set sinks {}
       break
     } else {
