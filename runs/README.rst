@@ -379,6 +379,47 @@ count is the detailed router's own violation count.
      - 1,650 (router, pass 7)
      - 22,560 um2
 
+   * - F8
+     - C12 routed again by ``make signoff`` (commit e600599, twelve threads, the tree stage
+       kept with ``-o``); 3 h 26 min, F7b's counts to the seventh pass
+     - detailed routing, extracted
+     - -45.4
+     - -1,703
+     - +1.0 (SS), -6.0 (FF)
+     - 0
+     - 77 (router, pass 16)
+     - 22,560 um2
+   * - F8e
+     - ECO repair (commit e600599) on F8's extraction, in the same make run, 14 minutes; the
+       run was stopped as the full reroute began
+     - ECO repair
+     - +0.3
+     - 0
+     - +7.6 (SS), +5.0 (FF)
+     -
+     -
+     - 278 cells changed, 1,532 nets to route
+   * - F8n
+     - F8's routed database through the final stage and GDS without the ECO or the route fix,
+       then ``signoff run`` (commit e600599)
+     - sign-off
+     - -45.4
+     - -1,703
+     - -0.1 (TT), -6.0 (FF)
+     -
+     - 77 (sign-off routing)
+     - 22,560 um2
+   * - F8f
+     - the route-fix stage (commit e600599) on F8's routed database, the 54 nets of its last
+       report cleared; a probe beside F8n, stopped at the stop of the runs
+     - route fix
+     -
+     -
+     -
+     -
+     - 1,315 after its first pass, then 407, 228, 141, 130, 113, 100
+     -
+
 Records:
 
 - `placement.rst <placement.rst>`_: P1 to P4, the path from -1.5 ns to a met placement
@@ -390,6 +431,9 @@ Records:
 - `views.rst <views.rst>`_: the hand-off views and their read-backs, on F1
 - `closure.rst <closure.rst>`_: F2 and F4n, the misses of F1 by class, cause, fix and figures;
   the fitted wire values at global route and the trunk rule (G1, C9, C10), the ECO's route and
-  the trunk rule's routing faults (F5, F6, L1), the legal trunk rule (N1, C11, C12)
+  the trunk rule's routing faults (F5, F6, L1), the legal trunk rule (N1, C11, C12), C12
+  routed, repaired and signed off without the ECO's reroute (F8, F8e, F8n, F8f)
 - ``f6_route.txt``: excerpts of F6's routing log and clock-slew figures
+- ``f8_route.txt``: excerpts of F8's routing, extraction and ECO repair, and its clock-slew
+  figures
 - ``signoff.csv``: the main figures of the last whole run, written by ``signoff run --record``
