@@ -336,23 +336,27 @@ outputs they drive, untimed (13,638 endpoints in run F4n). Sign-off times them i
 Known limits
 ------------
 
-The block is not signed off, and no release has been cut. Run F4n is the latest whole run:
-F4's routed database, filled and extracted without the ECO stage. Its misses:
+The block is not signed off, and no release has been cut. Run F8n is the latest whole
+sign-off: F8's routed database (the present clock tree), filled and extracted without the ECO
+stage or the route fix. Its misses:
 
-- Setup at SS misses by 102.4 ps at 475 endpoints inside the block, in the S4 forwarding
-  loop. TT and FF meet setup, and every port path meets its budget.
-- Hold misses by up to 40.2 ps (SS), 31.9 ps (TT) and 29.3 ps (FF) at 3 to 20 endpoints,
-  worst from ``scan_in[6]`` into lane 14.
-- 117 pins have more than 320 ps of slew at SS after extraction (worst 374.5 ps).
-- One register sees 75.3 ps of clock slew at TT against 60 ps, and 65 pins of the clock trees
-  exceed the SDC's 80 ps clock-path limit at SS.
-- The routing leaves 15 violations in the centre strip, 5 of them shorts, and LVS finds 4
-  shorts.
+- Setup at SS misses by 45.4 ps at 141 endpoints inside the block, on paths from the lanes
+  into the accumulator's S4 registers. TT and FF meet setup, and every output meets its
+  budget; the input paths were not read out on their own.
+- Hold misses by 6.0 ps at FF at 7 endpoints, worst into an SRAM's write data, and by 0.1 ps
+  at TT at one ingress input.
+- 54 pins have more than 320 ps of slew at SS after extraction (worst 352.3 ps).
+- 7 pins of the clock trees exceed the SDC's 80 ps clock-path limit at SS (worst 88.6 ps), all
+  on one net. The clock pins meet 60 ps at TT (49.4 ps), and the port registers lie within
+  49.5 ps of the mean arrival at SS (window 58.8 ps).
+- The routing leaves 77 violations in the centre strip, 17 of them shorts; LVS finds 7 shorts,
+  and the kit's deck two M2 corner-spacing errors there.
 
 Each open item of sign-off is listed in its pending list with its figure and cause; the
-routing faults and the LVS shorts are for the route-fix stage, which F4n did not take.
-Parasitics, power, the IR drop (VDD 2.68%, VSS 2.56%), the kit's DRC, equivalence and the
-bench pass on F4n. The ECO stage repaired setup, hold and slew on its estimates for F4, but its
+routing faults, the LVS shorts and the DRC errors are for the route-fix stage, which F8n did
+not take. Parasitics, power, the IR drop (VDD 2.69%, VSS 1.66%), equivalence and the bench
+pass on F8n. The ECO stage repaired setup, hold and slew on its estimates for F8, but its
 reroute has not yet run to the end.
-The views were last written from F4n and all read back (the views record); being from a
-database that is not signed off, they are trial views.
+The views were last written from F4n, the whole run before F8n, and all read back (the views
+record); being from a database that is not signed off, they are trial views, and the port
+timing and clock arrivals that these notes give are F4n's.
