@@ -418,7 +418,10 @@ Clock wires are kept short at both ends of the tree. Buffers move to the centre 
 and a port or a clock gate whose loads would see more than 55 ps at SS on estimates gets a
 BUFx12f beside it, with a repeater half way where that is still too slow. No leaf net is to
 span more than 50 um: the tree stage splits longer ones, and the ECO stage halves what is left
-and moves the tree builder's dummy loads beside their drivers. Above the leaves, a net that
+and moves the tree builder's dummy loads beside their drivers. The ECO's halving also takes a
+net whose only buffer loads are gate delay stages or the builder's delay buffers, since the
+gated-branch balance raises late gates onto such a net after the tree stage has halved it
+(``clknet_branch_129`` in run F8, 34.6 x 59.4 um). Above the leaves, a net that
 drives buffers and spans more than 60 um is halved, each half behind a BUFx12f at its centre,
 until every such net is short enough; this adds a level or two to the long branches. A net of the last trunk level
 that spans more than 100 um gives its far group of leaf buffers a copy of its driver, fed from

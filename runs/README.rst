@@ -436,4 +436,5 @@ Records:
 - ``f6_route.txt``: excerpts of F6's routing log and clock-slew figures
 - ``f8_route.txt``: excerpts of F8's routing, extraction and ECO repair, and its clock-slew
   figures
+- ``f8n_signoff.txt``: F8n's sign-off run and the own scripts' result lines
 - ``signoff.csv``: the main figures of the last whole run, written by ``signoff run --record``
