@@ -419,6 +419,16 @@ count is the detailed router's own violation count.
      -
      - 1,315 after its first pass, then 407, 228, 141, 130, 113, 100
      -
+   * - F9e
+     - ECO repair of F8 again with the leaf cut of commit c06a353 (make at commit d42ea57), 14
+       minutes; stopped as the full reroute began
+     - ECO repair
+     - +0.3
+     - 0
+     - +7.6 (SS), +5.0 (FF)
+     -
+     -
+     - 283 cells changed, 1,571 nets to route
 
 Records:
 

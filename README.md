@@ -133,9 +133,10 @@ registers inside their window at every corner.
 
 Open, with the next step for each:
 - setup (-45.4 ps at SS), hold (-6.0 ps at FF) and signal slew (54 pins) in F8n: the ECO
-  stage's repair of F8 (F8e) closes all three on its estimates. Next: repair F8 again with the
-  leaf cut of commit c06a353, route the change (the full reroute, about three and a half
-  hours at twelve threads) and extract it; on F2 such a reroute made timing worse (E1).
+  stage's repair of F8 (F8e) closes all three on its estimates, and so does F9e, the repair
+  again with the leaf cut of commit c06a353. Next: route F9e's change (the full reroute, about
+  three and a half hours at twelve threads) and extract it; on F2 such a reroute made timing
+  worse (E1).
 - clock-tree slew: 7 pins over 80 ps at SS on F8's extraction (F4n: 65), all on
   `clknet_branch_129`, which the tree stage's gate balance widened after the branch halving;
   the ECO's leaf cut halves it since commit c06a353, not yet through a route.
