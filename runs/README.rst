@@ -447,4 +447,6 @@ Records:
 - ``f8_route.txt``: excerpts of F8's routing, extraction and ECO repair, and its clock-slew
   figures
 - ``f8n_signoff.txt``: F8n's sign-off run and the own scripts' result lines
+- ``f8_fault_area.txt``: what lies under F8's routing faults, written by
+  ``scripts/probes/fault_area.tcl``
 - ``signoff.csv``: the main figures of the last whole run, written by ``signoff run --record``
