@@ -429,6 +429,26 @@ count is the detailed router's own violation count.
      -
      -
      - 283 cells changed, 1,571 nets to route
+   * - F9
+     - F9e's full reroute (make at commit 1b16f4b, 3 h 6 min), then the final stage, GDS, views,
+       ``signoff run`` and the own scripts without the route fix (stopped by hand)
+     - sign-off
+     - -1.1
+     - -1.1
+     - -1.4 (FF)
+     -
+     - 47 (sign-off routing)
+     - 22,592 um2
+   * - F9f
+     - the route-fix stage (commit 1b16f4b) on F9's ECO route, the 38 signal nets of its last
+       report cleared; a probe beside the records
+     - route fix
+     -
+     -
+     -
+     -
+     - see the closure record
+     -
 
 Records:
 
@@ -442,11 +462,17 @@ Records:
 - `closure.rst <closure.rst>`_: F2 and F4n, the misses of F1 by class, cause, fix and figures;
   the fitted wire values at global route and the trunk rule (G1, C9, C10), the ECO's route and
   the trunk rule's routing faults (F5, F6, L1), the legal trunk rule (N1, C11, C12), C12
-  routed, repaired and signed off without the ECO's reroute (F8, F8e, F8n, F8f)
+  routed, repaired and signed off without the ECO's reroute (F8, F8e, F8n, F8f), the faults'
+  area, and C12 with the ECO's reroute through sign-off (F9, F9f)
 - ``f6_route.txt``: excerpts of F6's routing log and clock-slew figures
 - ``f8_route.txt``: excerpts of F8's routing, extraction and ECO repair, and its clock-slew
   figures
 - ``f8n_signoff.txt``: F8n's sign-off run and the own scripts' result lines
 - ``f8_fault_area.txt``: what lies under F8's routing faults, written by
-  ``scripts/probes/fault_area.tcl``
+  ``scripts/probes/fault_area.tcl``, and the strip's pin density by
+  ``scripts/probes/strip_pins.tcl``
+- ``f9_route.txt``: excerpts of F9's ECO route and its extraction
+- ``f9_signoff.txt``: F9's sign-off run, the own scripts', views' and hold-buffer count's
+  result lines
+- ``f9_fault_area.txt``: what lies under F9's routing faults
 - ``signoff.csv``: the main figures of the last whole run, written by ``signoff run --record``

@@ -5,16 +5,16 @@ mahseer_are,bench_power_from_ns,66.4
 mahseer_are,bench_power_to_ns,19896.7
 mahseer_are,bench_update_rate_pct,99.88
 mahseer_are,bench_update_rate_with_drains_pct,98.38
-mahseer_are,cell_area_um2,9560.49
+mahseer_are,cell_area_um2,9592.02
 mahseer_are,core_area_um2,43492.7
 mahseer_are,die_area_um2,45349.6
 mahseer_are,excepted_endpoints,418
 mahseer_are,exceptions,17
-mahseer_are,hold_slack_ns,-0.006002
+mahseer_are,hold_slack_ns,-0.001446
 mahseer_are,max_delays_ns,29.852
 mahseer_are,period_ns,1.176
-mahseer_are,power_mw,99.9095
-mahseer_are,setup_slack_ns,-0.045377
+mahseer_are,power_mw,100.098
+mahseer_are,setup_slack_ns,-0.001107
 mahseer_are,synth_cells,61868
 mahseer_are,timed_endpoints,42334
-mahseer_are,wire_length_um,832475
+mahseer_are,wire_length_um,834232

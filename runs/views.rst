@@ -288,3 +288,31 @@ block's own timing within 0.4 ps at every corner, where F2's missed by 10 to 14 
 trial views: F4n did not take the ECO stage and is not signed off. The margins of the models
 against the block with OCV were measured on F1 only.
 
+
+F9
+--
+
+``make -j 2 views VIEW_RUN=F9 THREADS=2`` on F9's final database (the ECO's repair and full
+reroute of F8, filled and extracted; commit 1b16f4b, in F9's own build folder) wrote all seven
+views, stamped ``run F9, commit 1b16f4b``, in 18 minutes beside the sign-off run, and every
+read-back passed (the lines are in ``f9_signoff.txt``)::
+
+    PASS db_readback: build/flow/views/mahseer_are.odb names 'run F9, commit 1b16f4b'; outline
+         174.960 x 259.200 um; 1049 signal pins (west 348 on M4, east 580 on M4, south 121 on
+         M5); VDD 80 and VSS 60 straps on M7; 191096 instances
+    PASS gds_layers: no shape on V7, M8, V8, M9, V9, Pad ...; highest metal M7
+    SCAN SHIFT PASS: 9230 bits compared over 8 chains
+    PASS lef_readback: ... SIZE 174.960 x 259.200; 1049 signal pins ..., each open from its edge;
+         VDD 80 and VSS 60 straps on M7; obstructions on M1, M2, M3, M4, M5, M6, M7
+    PASS spef_readback SS (and TT, FF): every loaded net of 67493 cells has parasitics; 242
+         drivers without them drive nothing
+    PASS liberty_compare SS: 1453 arcs of 1049 pins agree with the block; worst setup -0.00,
+         hold -0.00 (tolerance 1 ps), clock-to-output -0.38 ps (tolerance 10 ps)
+    PASS liberty_compare TT: ... clock-to-output -0.38 ps
+    PASS liberty_compare FF: ... clock-to-output -0.37 ps
+    PASS sdc_readback func: ... 0 unconstrained endpoints
+    PASS sdc_readback shift: ... 13638 unconstrained endpoints
+
+These are trial views: F9 is not signed off (routing, LVS and DRC fail, and setup, hold and
+slew miss by a few picoseconds; the closure record). The bad-view cases (``make views-cases``)
+were not run on F9.
