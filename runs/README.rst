@@ -441,13 +441,14 @@ count is the detailed router's own violation count.
      - 22,592 um2
    * - F9f
      - the route-fix stage (commit 1b16f4b) on F9's ECO route, the 38 signal nets of its last
-       report cleared; a probe beside the records
+       report cleared; a probe beside the records, stopped after 74 minutes in its third start
      - route fix
      -
      -
      -
      -
-     - see the closure record
+     - start 2: 1,262 after its first pass, 708 at nine tenths of its second; starts 1 and 2
+       stopped on DRT-1231
      -
 
 Records:
