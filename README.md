@@ -32,8 +32,9 @@ F9 is the first sign-off of a database that the ECO stage repaired and routed ag
 took 3 h 6 min at twelve threads and left 47 violations, against 77 after F8's routing stage;
 24 of them lie in the same two 6 um squares as F8's worst, beside bank 2's pin edges, where
 the capture mux's select buffers and the SRAM read data meet. The route-fix stage, which
-routes the faults' nets again with the other wires kept, has not converged in three starts,
-so F9 left it out by hand, and F9 is therefore not a whole `make signoff` of one commit. See
+routes the faults' nets again with the other wires kept, had not converged in three tries,
+so F9 left it out by hand, and F9 is therefore not a whole `make signoff` of one commit; a
+fourth try on F9 (F9f) went from 47 faults to over a thousand and was stopped. See
 [runs/closure.rst](runs/closure.rst).
 
 ## Targets and results
@@ -76,7 +77,7 @@ views and the own scripts, from a second checkout of commit 1b16f4b whose build 
 F9's final database; its `lock` check compared the locked limits and passed. The verdict is
 SIGNOFF FAIL: routing, lvs and drc fail, and slack and electrical are open, each open item
 listed in `signoff/pending` with its figure and cause. Routing, LVS and DRC have no pending
-row: their faults are the design's to fix, in the placement beside bank 2's pin edges. The
+row: their faults are the design's to fix, in the placement of the centre strip. The
 record of the run is [runs/closure.rst](runs/closure.rst), its result lines are in
 `runs/f9_signoff.txt`, and its main figures are in `runs/signoff.csv`. There is no `tool:`
 row: every miss is the design's.
@@ -130,10 +131,11 @@ registers inside their window at every corner. Closed in F9: the clock-tree slew
 both pass.
 
 Open, with the next step for each:
-- setup (-1.1 ps at SS, one endpoint), hold (-1.4 ps at FF, four endpoints, worst an SRAM write-data input) and
-  signal slew (3 pins, up to 329.5 ps) in F9, after the ECO's repair and full reroute. Next: a
-  repair of these few pins on the routed database with a route of only the changed nets; the
-  route that keeps the other wires has not converged so far (E3, F5, F8f).
+- setup (-1.1 ps at SS, one endpoint), hold (-1.4 ps at FF, four endpoints, worst an SRAM
+  write-data input) and signal slew (3 pins, up to 329.5 ps) in F9, after the ECO's repair and
+  full reroute. Next: a repair of these few pins on the routed database with a route of only
+  the changed nets; the route that keeps the other wires has not converged so far (E3, F5,
+  F8f, F9f).
 - routing faults, LVS shorts and one M2.S.6 error (47, 5 and 1 in F9): 24 of the faults lie in
   two 6 um squares beside bank 2's pin edges, where four select buffers of the capture mux (33
   sinks each) and the read data of banks 2 and 3 meet. Next: a placement that gives the select
