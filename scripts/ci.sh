@@ -1,24 +1,44 @@
 #!/usr/bin/env bash
-# Runs the CI steps in order, keeps going after a failure, and prints the count.
+# Runs the CI steps, the independent ones side by side, keeps going after a failure, and prints the count.
 set -u -o pipefail
 
-passed=0
-failed=0
-failures=()
+logs=build/ci
+results=$logs/steps
 
+# STEPS
+# In the order of the report. A step without a result counts as failed.
+steps=(technology sources coverage mutants fourstate placement flow_checks verdict_cases floorplan_cases early)
+declare -A titles=(
+    [technology]="reduced seven-layer technology"
+    [sources]="signoff lock, design, bench"
+    [coverage]="signoff coverage"
+    [mutants]="signoff mutants"
+    [fourstate]="four-state reset check and its bad case"
+    [placement]="flow through global placement and the scan stitch"
+    [flow_checks]="flow checks of the placed database, floorplan and scan targets"
+    [verdict_cases]="flow verdict fails on its planted faults"
+    [floorplan_cases]="floorplan check fails on its bad cases"
+    [early]="signoff early on the placed database"
+)
+
+# Each step keeps its output in its own log, so that steps can run side by
+# side, and the logs are printed whole in step order at the end.
 step() {
-    local name="$1"
+    local id="$1"
     shift
-    echo "=== $name"
     local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: passed in $((SECONDS - start)) s"
+    echo "started: ${titles[$id]}"
+    if "$@" > "$results/$id.log" 2>&1; then
+        echo "passed in $((SECONDS - start)) s" > "$results/$id.result"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAILED in $((SECONDS - start)) s"
+        echo "FAILED in $((SECONDS - start)) s" > "$results/$id.result"
     fi
+    echo "${titles[$id]}: $(cat "$results/$id.result")"
+}
+
+skip() {
+    local id="$1"
+    echo "FAILED, not run because $2" > "$results/$id.result"
 }
 
 signoff_verdict() {
@@ -33,24 +53,73 @@ signoff_verdict() {
     tail -n 1 "$out.log" | grep -Eq 'SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
-mkdir -p build/ci
+# A stale result of an earlier run in the same build folder must not count.
+mkdir -p "$results"
+rm -f "$results"/*.log "$results"/*.result
 
 # REDUCED TECHNOLOGY
-# The sign-off configuration names the seven-layer platform, so it comes first.
-step "reduced seven-layer technology" make tech
+# The sign-off configuration and the flow both name the seven-layer platform,
+# so it comes first.
+step technology make tech
 
-# SOURCES AND BENCH
-step "signoff lock, design, bench, coverage, mutants" signoff_verdict build/ci/signoff-function -j 8 --only lock,design,bench,coverage,mutants
-step "four-state reset check and its bad case" make fourstate
+# FLOW BRANCH
+# Placement is the longest path. The early sign-off only reads the placed
+# database, so it runs beside the flow's checks and their cases. These stay
+# in one line because each make run may rewrite the content stamps that the
+# others read.
+flow_branch() {
+    step placement make build/flow/3_2_scan_stitch.odb THREADS=8
+    if ! grep -q '^passed' "$results/placement.result"; then
+        for id in flow_checks verdict_cases floorplan_cases early; do
+            skip $id "the placement failed"
+        done
+        return
+    fi
 
-# FLOW THROUGH GLOBAL PLACEMENT
-# flow-ci synthesizes, places, stitches the chains and reads the tools' own
-# reports (unconstrained endpoints, unmatched constraints, macros, supplies),
-# then holds the result to the floorplan and scan targets.
-step "flow through global placement with its checks" make flow-ci THREADS=8
-step "flow verdict fails on its planted faults" make flow-ci-cases
-step "floorplan check fails on its bad cases" make check-floorplan-cases THREADS=8
-step "signoff early on the placed database" signoff_verdict build/ci/signoff-early -j 8 --early build/flow/3_2_scan_stitch.odb
+    step early signoff_verdict $logs/signoff-early -j 8 --early build/flow/3_2_scan_stitch.odb &
+    step flow_checks make flow-ci THREADS=8
+    step verdict_cases make flow-ci-cases
+    step floorplan_cases make check-floorplan-cases THREADS=8
+    wait
+}
+
+# SOURCES, BENCH AND FLOW SIDE BY SIDE
+# Bench, coverage and mutants each build their own Verilator bench, and a
+# build waits about five minutes on the bench's largest file. A sign-off run
+# gives each build up to four of its -j slots and overlaps builds only within
+# them, so each group gets a run of its own and the three builds go at once.
+# Threads: 2 + 2 + 4 for sign-off and 8 for the flow, then 8 for the early
+# sign-off and 8 for the flow's checks.
+step sources signoff_verdict $logs/signoff-sources -j 2 --only lock,design,bench &
+step coverage signoff_verdict $logs/signoff-coverage -j 2 --only coverage &
+step mutants signoff_verdict $logs/signoff-mutants -j 4 --only mutants &
+step fourstate make fourstate &
+flow_branch &
+wait
+
+# REPORT
+passed=0
+failed=0
+failures=()
+for id in "${steps[@]}"; do
+    title=${titles[$id]}
+    result="FAILED, no result"
+    if [ -f "$results/$id.result" ]; then
+        result=$(cat "$results/$id.result")
+    fi
+    echo
+    echo "=== $title"
+    if [ -f "$results/$id.log" ]; then
+        cat "$results/$id.log"
+    fi
+    echo "=== $title: $result"
+    if [[ $result == passed* ]]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$title")
+    fi
+done
 
 echo
 if [ $failed -gt 0 ]; then
