@@ -28,7 +28,7 @@ signoff-run: signoff/power_sources.toml
 # CLOCK TREES, ROUTING AND ECO
 flow-cts: $(BUILD)/4_1_cts.odb
 flow-route: $(BUILD)/5_2_detail_route.odb
-flow-eco: $(BUILD)/5_4_route_fix.odb
+flow-eco: $(BUILD)/5_5_vt_swap.odb
 
 $(BUILD)/4_1_cts.odb: $(PLACED) $(call src,flow/cts.tcl flow/cts_branches.tcl) $(BACKEND_COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -48,9 +48,23 @@ $(BUILD)/5_3_eco_repair.odb: $(BUILD)/5_2_detail_route.odb $(call src,flow/eco.t
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco_repair.odb $(call src,flow/eco_route.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_3_eco.log flow/eco_route.tcl
 
-# The faults that the ECO's reroute leaves are routed again alone.
+# The route fix routes the faults that the ECO's reroute leaves again, with
+# the other wires kept. It has not converged on this design (runs E3, F5, F8f
+# and F9f, closure record), so it runs only with ROUTE_FIX=1, and the
+# ECO's reroute goes on to the Vt swaps.
 $(BUILD)/5_4_route_fix.odb: $(BUILD)/5_3_eco.odb $(call src,flow/route_fix.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_4_route_fix.log flow/route_fix.tcl
+
+ifeq ($(ROUTE_FIX),1)
+ROUTED = $(BUILD)/5_4_route_fix.odb
+else
+ROUTED = $(BUILD)/5_3_eco.odb
+endif
+
+# The last setup and slew misses are mended by LVT to SLVT swaps, which
+# leave every wire in place.
+$(BUILD)/5_5_vt_swap.odb: $(ROUTED) $(call src,flow/vt_swap.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
+	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/5_5_vt_swap.log flow/vt_swap.tcl
 
 # FINAL DATABASE AND GDS
 # KLayout resolves the LEF paths of its technology file from the DEF's
@@ -58,7 +72,7 @@ $(BUILD)/5_4_route_fix.odb: $(BUILD)/5_3_eco.odb $(call src,flow/route_fix.tcl f
 flow-final: $(FINAL)/final.odb
 flow-gds: $(FINAL)/final.gds
 
-$(FINAL)/final.odb: $(BUILD)/5_4_route_fix.odb $(call src,flow/final.tcl) $(BACKEND_COMMON)
+$(FINAL)/final.odb: $(BUILD)/5_5_vt_swap.odb $(call src,flow/final.tcl) $(BACKEND_COMMON)
 	@mkdir -p $(FINAL)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
 
