@@ -439,7 +439,10 @@ output load is short.
 The global-route stage repairs timing on wire values fitted to the extraction of a
 routed run (``flow/wire_rc.tcl``), not on the platform's, which read global route about
 100 ps better than the extracted wires; the ECO stage repairs what is left on the extracted
-wires themselves.
+wires themselves and routes every signal net again. The last few picoseconds of setup and slew
+are then taken by swapping LVT gates for their SLVT twins, which share outline and pins, so no
+wire moves. Hold cannot be mended that way, since the gates on the short paths are LVT already
+and the flow uses no slower Vt.
 
 Test
 ----

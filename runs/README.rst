@@ -450,6 +450,56 @@ count is the detailed router's own violation count.
      - start 2: 1,262 after its first pass, 708 at nine tenths of its second; starts 1 and 2
        stopped on DRT-1231
      -
+   * - H1
+     - F9's ECO route, the 38 nets of its report routed again with every other signal wire
+       held as special wiring (``scripts/probes/held_route.tcl``), four threads
+     - probe
+     -
+     -
+     -
+     -
+     - 883 after the first pass, 69 after the thirteenth; stopped in the fourteenth (12.8 GB)
+     -
+   * - H2, H3
+     - as H1, with every net within 2 um (3,363 nets) or 0.5 um (1,212 nets) of a fault
+       routed too
+     - probe
+     -
+     -
+     -
+     -
+     - 28,901 and 17,603 after the first pass; stopped
+     -
+   * - D1
+     - F9's ECO route, single router passes that rip up only the nets of known faults
+       (``scripts/probes/router_steps.tcl``)
+     - probe
+     -
+     -
+     -
+     -
+     - no work done: no fault known before a pass
+     -
+   * - D2
+     - as D1 with the 38 nets cleared and a first pass for unrouted nets
+     - probe
+     -
+     -
+     -
+     -
+     - 270 at three tenths of the pass, then DRT-1231 at a scan-enable pin
+     -
+   * - F10
+     - F9's ECO route through the Vt-swap stage (11 LVT gates to SLVT, no wire moved), the final
+       stage, GDS, views, ``signoff run`` (normal and release) and the own scripts (commit
+       9558f5f)
+     - sign-off
+     - +6.8
+     - 0
+     - -1.4 (FF)
+     -
+     - 47 (sign-off routing, pending)
+     - 22,592 um2
 
 Records:
 
@@ -464,7 +514,8 @@ Records:
   the fitted wire values at global route and the trunk rule (G1, C9, C10), the ECO's route and
   the trunk rule's routing faults (F5, F6, L1), the legal trunk rule (N1, C11, C12), C12
   routed, repaired and signed off without the ECO's reroute (F8, F8e, F8n, F8f), the faults'
-  area, and C12 with the ECO's reroute through sign-off (F9, F9f)
+  area, C12 with the ECO's reroute through sign-off (F9, F9f), the routes with held wires
+  (H1 to H3, D1, D2) and the Vt swaps through sign-off (F10)
 - ``f6_route.txt``: excerpts of F6's routing log and clock-slew figures
 - ``f8_route.txt``: excerpts of F8's routing, extraction and ECO repair, and its clock-slew
   figures
@@ -476,4 +527,7 @@ Records:
 - ``f9_signoff.txt``: F9's sign-off run, the own scripts', views' and hold-buffer count's
   result lines
 - ``f9_fault_area.txt``: what lies under F9's routing faults
+- ``f10_route_probes.txt``: excerpts of probes H1 to H3, D1 and D2
+- ``f10_signoff.txt``: F10's Vt swaps, its sign-off runs (normal and release) and the own
+  scripts', views' and hold-buffer count's result lines
 - ``signoff.csv``: the main figures of the last whole run, written by ``signoff run --record``

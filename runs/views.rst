@@ -316,3 +316,38 @@ read-back passed (the lines are in ``f9_signoff.txt``)::
 These are trial views: F9 is not signed off (routing, LVS and DRC fail, and setup, hold and
 slew miss by a few picoseconds; the closure record). The bad-view cases (``make views-cases``)
 were not run on F9.
+
+
+F10
+---
+
+``make -j 2 views VIEW_RUN=F10 THREADS=2`` on F10's final database (F9's ECO route after the
+Vt-swap stage, filled and extracted; commit 9558f5f, in F9's build folder) wrote all seven
+views, stamped ``run F10, commit 9558f5f``, beside the sign-off runs. Its first start raced
+another ``make`` run on the final GDS (closure record, run F10), so the GDS view and its
+read-back were deleted and made again once the GDS had been built a single time. Every
+read-back passed (the lines are in ``f10_signoff.txt``)::
+
+    PASS db_readback: build/flow/views/mahseer_are.odb names 'run F10, commit 9558f5f'; outline
+         174.960 x 259.200 um; 1049 signal pins (west 348 on M4, east 580 on M4, south 121 on
+         M5); VDD 80 and VSS 60 straps on M7
+    PASS gds_layers: no shape on V7, M8, V8, M9, V9, Pad in build/flow/views/mahseer_are.gds ...;
+         highest metal M7
+    SCAN SHIFT PASS: 9230 bits compared over 8 chains
+    PASS lef_readback: ... SIZE 174.960 x 259.200; 1049 signal pins ..., each open from its edge;
+         VDD 80 and VSS 60 straps on M7; obstructions on M1, M2, M3, M4, M5, M6, M7
+    PASS spef_readback SS (and TT, FF): every loaded net of 67493 cells has parasitics; 242
+         drivers without them drive nothing
+    PASS liberty_compare SS: 1453 arcs of 1049 pins agree with the block; worst setup -0.00,
+         hold -0.00 (tolerance 1 ps), clock-to-output -0.38 ps (tolerance 10 ps)
+    PASS liberty_compare TT: ... clock-to-output -0.38 ps
+    PASS liberty_compare FF: ... clock-to-output -0.37 ps
+    PASS sdc_readback func: ... 0 unconstrained endpoints
+    PASS sdc_readback shift: ... 13638 unconstrained endpoints
+
+``make views-cases`` on F10 planted its six faults (a database without its run stamp, a LEF pin
+under an obstruction, a renamed SPEF net, an SDC naming a missing register, a Liberty arc
+shifted by 30 ps and one dropped), and each read-back failed as it should.
+
+These are the views of release 1.0. F10 is not signed off: hold misses by 1.4 ps at FF, and
+routing, LVS and DRC fail on the router's faults in the centre strip (the closure record).
