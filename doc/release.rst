@@ -13,7 +13,7 @@ are listed there.
 What is released
 ----------------
 
-Release 1.0 is the commit that adds this note, tagged ``release-1.0``. Its flow, constraints and sign-off configuration
+Release 1.0 is the commit tagged ``release-1.0``. Its flow, constraints and sign-off configuration
 are those of commit 9558f5f, at which run F10 was built and judged; the commits after it
 change only documents, run records, probe scripts and the reason text of pending rows. The release's design
 database is F10's final database, which the Makefile rebuilds and which is not committed.
