@@ -161,7 +161,7 @@ ASAP7 kit.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: what CI runs (sign-off of the sources, bench, coverage and mutants, the four-state check, the flow through global placement with its checks, and the early sign-off), the independent steps side by side; 1,025 s in a clean run of the release commit on the otherwise idle build machine (1,373 s while other runs shared it) |
+| `.ci/run` | the test command: what CI runs (sign-off of the sources, bench, coverage and mutants, the four-state check, the flow through global placement with its checks, and the early sign-off), the independent steps side by side; 1,025 s in a clean run at commit 10c5113 on the otherwise idle build machine (1,373 s while other runs shared it) |
 | `make tech` | builds the seven-layer platform from the installed kit under build/tech |
 | `make flow-place` | synthesis, floorplan, macros, pins, grid, taps, scan, placement |
 | `make flow-gds views` | clock trees, routing, final database, GDS, LEF and Liberty abstracts |
