@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/rvt.tcl
 
 set final [file dirname $::env(STAGE_OUTPUT)]
 file mkdir $final/parasitics
@@ -19,10 +20,11 @@ if {[llength $bracketed] > 0} {
 }
 
 # FILL
-# Fill and decap of both Vts, largest first. The placer matches the implant
-# of each gap's neighbours, so SLVT gaps need SLVT fill.
+# Fill and decap of the three Vts, largest first. The placer matches the
+# implant of each gap's neighbours, so SLVT gaps need SLVT fill and the Vt
+# swaps' RVT cells RVT fill.
 set fill {}
-foreach vt {L SL} {
+foreach vt {L SL R} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill ${cell}_ASAP7_75t_$vt
   }

@@ -10,7 +10,7 @@ file mkdir $views
 # A session with several corners gives every view the slow corner's
 # clock-to-output, so each corner has a session of its own.
 source $platform_dir/liberty_suppressions.tcl
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
     read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/rvt.tcl
 source flow/eco_procs.tcl
 
 set block [ord::get_db_block]
@@ -14,8 +15,8 @@ report_figures routed
 report_tns
 
 # TWINS
-# A cell's LVT and SLVT versions share outline, pins and blockages, so a
-# swap between them needs no placement or routing change. A pair whose
+# A cell's RVT, LVT and SLVT versions share outline, pins and blockages, so
+# a swap between them needs no placement or routing change. A pair whose
 # outline or pin shapes differ is refused.
 proc pin_shapes {master} {
   set shapes {}
@@ -133,6 +134,105 @@ dict for {name inst} $drivers {
 puts "slew: [dict size $drivers] drivers of pins over [expr {320.0 - $slew_margin}] ps swapped"
 set_max_transition 320.0 [current_design]
 report_figures "slew swaps"
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# HOLD
+# Endpoints under the hold margin at FF get, path by path, one gate of the
+# data path one Vt slower (SLVT to LVT, LVT to RVT): the launch path's
+# slowest combinational gate, or the launch register where no gate serves.
+# A gate is taken only where every path through its output keeps the setup
+# guard at SS, and a register only where its data and scan inputs keep it
+# too, since an RVT register has a longer setup time. The kit's fast RVT
+# view of the XOR, XNOR and half-adder cells has arcs that its slow view
+# lacks, so those cells are not moved to RVT. The clock tree is never
+# touched. A swap that leaves its output over the slew limit is undone.
+set hold_margin 2.0
+set setup_guard 30.0
+set hold_swaps [dict create]
+
+proc slower {inst} {
+  set name [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_SL $name]} { return [twin $inst L] }
+  if {[regexp {^(HA|FA|XOR|XNOR)} $name]} { return "" }
+  if {[string match *_ASAP7_75t_L $name]} { return [twin $inst R] }
+  return ""
+}
+
+proc register_guard {inst guard} {
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack <= $guard} { return 0 }
+  }
+  return 1
+}
+
+for {set round 1} {$round <= 10} {incr round} {
+  set paths [find_timing_paths -corner fast -path_delay min -sort_by_slack \
+    -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin]
+  if {[llength $paths] == 0} break
+  set launches {}
+  foreach path $paths {
+    set delays {}
+    set previous ""
+    set first ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin direction] eq "output"} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$first eq "" && $inst ne "NULL"} { set first [list $pin $inst] }
+        if {$previous ne ""} { lappend delays [list $pin $inst [expr {$arrival - $previous}]] }
+      }
+      set previous $arrival
+    }
+    lappend launches [list $first [lsort -real -decreasing -index 2 $delays]]
+  }
+  set chosen [dict create]
+  foreach launch $launches {
+    lassign $launch first delays
+    set done 0
+    foreach stage $delays {
+      lassign $stage pin inst delay
+      if {[dict exists $chosen [$inst getName]]} { set done 1; break }
+      if {![combinational $inst] || [slower $inst] eq ""} continue
+      if {[dict exists $clock_net_names [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]]} continue
+      if {[get_property $pin slack_max] <= $setup_guard} continue
+      dict set chosen [$inst getName] [list $inst $pin]
+      set done 1
+      break
+    }
+    if {$done || $first eq ""} continue
+    lassign $first pin inst
+    if {[dict exists $chosen [$inst getName]] || [combinational $inst] || [$inst getMaster] eq "NULL"} continue
+    if {[slower $inst] eq "" || [get_property $pin slack_max] <= $setup_guard || ![register_guard $inst $setup_guard]} continue
+    dict set chosen [$inst getName] [list $inst $pin]
+  }
+  dict for {name entry} $chosen {
+    lassign $entry inst pin
+    dict set hold_swaps $name [list $inst [get_full_name $pin]]
+    swap $inst [slower $inst] hold
+  }
+  puts [format "hold round %d: %d endpoints under %.1f ps at FF, %d gates one Vt slower" $round [llength $paths] $hold_margin [dict size $chosen]]
+  if {[dict size $chosen] == 0} break
+}
+
+# A hold swap whose output pin is over the slew limit goes back.
+set undone 0
+dict for {name entry} $hold_swaps {
+  lassign $entry inst pin_name
+  set pin [get_pins $pin_name]
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > 320.0} {
+    set original [lindex [dict get $swaps $name] 0]
+    replace_cell [get_cells $name] $original
+    dict unset swaps $name
+    incr undone
+  }
+}
+puts "hold: [dict size $hold_swaps] swaps, $undone undone for slew"
+report_figures "hold swaps"
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 

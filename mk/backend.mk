@@ -63,7 +63,7 @@ endif
 
 # The last setup and slew misses are mended by LVT to SLVT swaps, which
 # leave every wire in place.
-$(BUILD)/5_5_vt_swap.odb: $(ROUTED) $(call src,flow/vt_swap.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
+$(BUILD)/5_5_vt_swap.odb: $(ROUTED) $(call src,flow/vt_swap.tcl flow/rvt.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/5_5_vt_swap.log flow/vt_swap.tcl
 
 # FINAL DATABASE AND GDS
@@ -72,22 +72,23 @@ $(BUILD)/5_5_vt_swap.odb: $(ROUTED) $(call src,flow/vt_swap.tcl flow/eco_procs.t
 flow-final: $(FINAL)/final.odb
 flow-gds: $(FINAL)/final.gds
 
-$(FINAL)/final.odb: $(BUILD)/5_5_vt_swap.odb $(call src,flow/final.tcl) $(BACKEND_COMMON)
+$(FINAL)/final.odb: $(BUILD)/5_5_vt_swap.odb $(call src,flow/final.tcl flow/rvt.tcl) $(BACKEND_COMMON)
 	@mkdir -p $(FINAL)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
 
 $(FINAL)/final.v $(FINAL)/final.def $(FINAL)/parasitics/SS.spef $(FINAL)/parasitics/TT.spef $(FINAL)/parasitics/FF.spef: $(FINAL)/final.odb
 
-$(FINAL)/klayout.lyt: $(TECH)/KLayout/asap7.lyt $(TECH)/.reduced
+$(FINAL)/klayout.lyt: $(TECH)/KLayout/asap7.lyt $(TECH)/.reduced $(call src,mk/backend.mk)
 	@mkdir -p $(FINAL)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(FINAL) \
 		--lef-files $(TECH)/lef/asap7_tech_1x_201209.lef $(TECH)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-		$(TECH)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TECH)/lef/fakeram7_64x256.lef $(TECH)/lef/fakeram7_64x28.lef
+		$(TECH)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TECH)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(TECH)/lef/fakeram7_64x256.lef $(TECH)/lef/fakeram7_64x28.lef
 
 # The macros have no GDS in the kit and stay empty cells.
 $(FINAL)/final.gds: $(FINAL)/final.def $(FINAL)/klayout.lyt
 	cd $(FINAL) && GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=mahseer_are -rd in_def=final.def \
-		-rd in_files="$(abspath $(TECH))/gds/asap7sc7p5t_28_L_220121a.gds $(abspath $(TECH))/gds/asap7sc7p5t_28_SL_220121a.gds" \
+		-rd in_files="$(abspath $(TECH))/gds/asap7sc7p5t_28_L_220121a.gds $(abspath $(TECH))/gds/asap7sc7p5t_28_SL_220121a.gds $(abspath $(TECH))/gds/asap7sc7p5t_28_R_220121a.gds" \
 		-rd seal_file= -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(abspath $(BUILD))/logs/6_gds.log 2>&1 || { cat $(abspath $(BUILD))/logs/6_gds.log; exit 1; }
 	@grep -E 'WARNING|ERROR' $(BUILD)/logs/6_gds.log || true

@@ -9,8 +9,8 @@ gds = "build/flow/final/final.gds"
 
 [platform]
 lef = ["build/tech/asap7/lef/asap7_tech_1x_201209.lef", "build/tech/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-       "build/tech/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef", "build/tech/asap7/lef/fakeram7_64x256.lef",
-       "build/tech/asap7/lef/fakeram7_64x28.lef"]
+       "build/tech/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef", "build/tech/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/tech/asap7/lef/fakeram7_64x256.lef", "build/tech/asap7/lef/fakeram7_64x28.lef"]
 
 # CORNERS
 # The reduced extraction rules (no M8, M9 or their vias) come from make tech.

@@ -64,7 +64,7 @@ close $handle
 # gates' state tables, so their models are written here, and the macros
 # are left empty, since no chain passes through them.
 set libraries {}
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach group {AO_%s_TT_nldm_211120.lib.gz INVBUF_%s_TT_nldm_220122.lib.gz OA_%s_TT_nldm_211120.lib.gz
                  SEQ_%s_TT_nldm_220123.lib SIMPLE_%s_TT_nldm_211120.lib.gz} {
     set path $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]

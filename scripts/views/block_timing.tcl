@@ -17,7 +17,7 @@ set platform_dir $::env(PLATFORM_DIR)
 
 # LIBRARIES OF THE CORNER
 source $platform_dir/liberty_suppressions.tcl
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
     read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
