@@ -441,8 +441,11 @@ routed run (``flow/wire_rc.tcl``), not on the platform's, which read global rout
 100 ps better than the extracted wires; the ECO stage repairs what is left on the extracted
 wires themselves and routes every signal net again. The last few picoseconds of setup and slew
 are then taken by swapping LVT gates for their SLVT twins, which share outline and pins, so no
-wire moves. Hold cannot be mended that way, since the gates on the short paths are LVT already
-and the flow uses no slower Vt.
+wire moves. The last few picoseconds of hold at FF are taken the same way in the other
+direction: a gate on the short path, or its launch register, goes one Vt slower (SLVT to LVT,
+LVT to RVT) where every path through it keeps 30 ps of setup slack at SS. The flow loads the
+kit's RVT cells from that stage on (``flow/rvt.tcl``); the stages before it use LVT and SLVT
+only.
 
 Test
 ----
