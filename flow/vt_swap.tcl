@@ -147,7 +147,13 @@ report_check_types -max_slew -max_capacitance -violators
 # view of the XOR, XNOR and half-adder cells has arcs that its slow view
 # lacks, so those cells are not moved to RVT. The clock tree is never
 # touched. A swap that leaves its output over the slew limit is undone.
-set hold_margin 2.0
+# The margin is 6 ps, not 0: a top level that times the eight copies flat,
+# with their neighbours' wires and its own clock, can read a block's hold a
+# few picoseconds worse than the block alone (4 to 6 ps in the sign-off
+# tool's closure notes for ASAP7). On F9's ECO route a 2 ps margin took
+# 8 swaps and gave +2.0 ps at FF in sign-off (run F11); 6 ps took 37 and
+# left setup where it was.
+set hold_margin 6.0
 set setup_guard 30.0
 set hold_swaps [dict create]
 
