@@ -76,7 +76,11 @@ $(FINAL)/final.odb: $(BUILD)/5_5_vt_swap.odb $(call src,flow/final.tcl flow/rvt.
 	@mkdir -p $(FINAL)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
 
-$(FINAL)/final.v $(FINAL)/final.def $(FINAL)/parasitics/SS.spef $(FINAL)/parasitics/TT.spef $(FINAL)/parasitics/FF.spef: $(FINAL)/final.odb
+# The final stage writes these beside its database. The empty recipe makes
+# make look at their dates again once the stage has run; without it, make
+# kept the dates that it had read before, took the GDS for up to date and
+# left the previous run's GDS in place (run F12's first sign-off).
+$(FINAL)/final.v $(FINAL)/final.def $(FINAL)/parasitics/SS.spef $(FINAL)/parasitics/TT.spef $(FINAL)/parasitics/FF.spef: $(FINAL)/final.odb ;
 
 $(FINAL)/klayout.lyt: $(TECH)/KLayout/asap7.lyt $(TECH)/.reduced $(call src,mk/backend.mk)
 	@mkdir -p $(FINAL)
@@ -124,7 +128,7 @@ $(VIEWS)/mahseer_are_%.lib: $(FINAL)/final.odb $(FINAL)/parasitics/%.spef $(call
 	VIEW_CORNER=$* VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) VIEW_SPEF=$(FINAL)/parasitics/$*.spef \
 		$(VIEW_SESSION) -log $(BUILD)/logs/7_views_$*.log flow/views.tcl
 
-$(VIEWS)/mahseer_are.lef $(VIEWS)/mahseer_are.odb $(VIEWS)/mahseer_are_func.sdc: $(VIEWS)/mahseer_are_TT.lib
+$(VIEWS)/mahseer_are.lef $(VIEWS)/mahseer_are.odb $(VIEWS)/mahseer_are_func.sdc: $(VIEWS)/mahseer_are_TT.lib ;
 
 $(VIEWS)/mahseer_are_shift.sdc: $(FINAL)/final.odb $(FINAL)/parasitics/TT.spef $(call src,flow/views.tcl $(SHIFT_SDC) constraints/mahseer_are.sdc)
 	@mkdir -p $(VIEWS) $(BUILD)/logs

@@ -500,6 +500,39 @@ count is the detailed router's own violation count.
      -
      - 47 (sign-off routing, pending)
      - 22,592 um2
+   * - F11
+     - F10 with a hold step in the Vt-swap stage: 8 gates and registers one Vt slower at a 2 ps
+       margin, the kit's RVT cells loaded from that stage on; final stage, GDS, views,
+       ``signoff run`` and the own scripts (commit 1fc4de2)
+     - sign-off
+     - +6.8
+     - 0
+     - +2.0 (FF)
+     -
+     - 47 (sign-off routing, pending)
+     -
+   * - F12
+     - F11 at a 6 ps hold margin, for a top level's flat timing (37 hold swaps); final stage,
+       GDS, views, ``signoff run`` (normal and release) and the own scripts (commit da5504f);
+       release 1.1
+     - sign-off
+     - @@F12_WNS@@
+     - 0
+     - @@F12_HOLD@@ (FF)
+     -
+     - 47 (sign-off routing, pending)
+     -
+   * - R1
+     - ``make signoff`` from a clean checkout of commit 7a566ac into an empty build folder,
+       stopped once global route was written, because detailed routing could not end before
+       the session did; every stage's database equal, byte for byte, to the one behind F10
+     - global route
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records:
 
@@ -515,7 +548,8 @@ Records:
   the trunk rule's routing faults (F5, F6, L1), the legal trunk rule (N1, C11, C12), C12
   routed, repaired and signed off without the ECO's reroute (F8, F8e, F8n, F8f), the faults'
   area, C12 with the ECO's reroute through sign-off (F9, F9f), the routes with held wires
-  (H1 to H3, D1, D2) and the Vt swaps through sign-off (F10)
+  (H1 to H3, D1, D2), the Vt swaps through sign-off (F10), the hold swaps (F11, F12) and the
+  clean rebuild's first part (R1)
 - ``f6_route.txt``: excerpts of F6's routing log and clock-slew figures
 - ``f8_route.txt``: excerpts of F8's routing, extraction and ECO repair, and its clock-slew
   figures
@@ -530,4 +564,7 @@ Records:
 - ``f10_route_probes.txt``: excerpts of probes H1 to H3, D1 and D2
 - ``f10_signoff.txt``: F10's Vt swaps, its sign-off runs (normal and release) and the own
   scripts', views' and hold-buffer count's result lines
+- ``f12_signoff.txt``: F12's Vt swaps, its sign-off runs (normal and release) and the own
+  scripts', views' and hold-buffer count's result lines, with F11's hold step and sign-off
+  lines
 - ``signoff.csv``: the main figures of the last whole run, written by ``signoff run --record``

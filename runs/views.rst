@@ -351,3 +351,37 @@ shifted by 30 ps and one dropped), and each read-back failed as it should.
 
 These are the views of release 1.0. F10 is not signed off: hold misses by 1.4 ps at FF, and
 routing, LVS and DRC fail on the router's faults in the centre strip (the closure record).
+
+
+F12
+---
+
+``make -j 2 views VIEW_RUN=F12 THREADS=2`` on F12's final database (F9's ECO route after the
+Vt-swap stage with its hold step at a 6 ps margin, filled and extracted; commit da5504f, in F9's
+build folder) wrote all seven views, stamped ``run F12, commit release-1.0-3-gda5504f`` (the
+name that ``git describe`` gives da5504f), beside the sign-off runs, after the GDS had been
+built once. The views and the read-backs now load the kit's RVT cells too, since 37 of F12's
+cells are RVT. Every read-back passed (the lines are in ``f12_signoff.txt``)::
+
+    PASS db_readback: build/flow/views/mahseer_are.odb names 'run F12, commit
+         release-1.0-3-gda5504f'; outline 174.960 x 259.200 um; 1049 signal pins (west 348 on
+         M4, east 580 on M4, south 121 on M5); VDD 80 and VSS 60 straps on M7
+    PASS gds_layers: no shape on V7, M8, V8, M9, V9, Pad in build/flow/views/mahseer_are.gds ...;
+         highest metal M7
+    SCAN SHIFT PASS: 9230 bits compared over 8 chains
+    PASS lef_readback: ... SIZE 174.960 x 259.200; 1049 signal pins ..., each open from its edge
+    PASS spef_readback SS (and TT, FF): every loaded net of 67493 cells has parasitics; 242
+         drivers without them drive nothing
+    PASS liberty_compare SS: 1453 arcs of 1049 pins agree with the block; worst setup -0.00,
+         hold -0.00 (tolerance 1 ps), clock-to-output -0.38 ps (tolerance 10 ps)
+    PASS liberty_compare TT: ... clock-to-output -0.38 ps
+    PASS liberty_compare FF: ... clock-to-output -0.37 ps
+    PASS sdc_readback func: ... 0 unconstrained endpoints
+    PASS sdc_readback shift: ... 13638 unconstrained endpoints
+
+``make views-cases`` on F12 planted its six faults, and each read-back failed as it should.
+The clock arrivals (``make clock-arrivals``) are those of F10 to the last digit at every corner.
+
+These are the views of release 1.1. F12 meets timing at every corner and mode, but it is not
+signed off: routing, LVS and DRC fail on the router's faults in the centre strip (the closure
+record).
