@@ -21,8 +21,8 @@ it modulo 50 um in x and y.
 
 Signal pins are 0.024 um wide and 0.24 um deep, on M4 at the west and east edges and on M5 at
 the south edge. The north edge has none. The LEF abstract gives every pin's place, and the
-table gives their order along each edge (run F1; the database read-backs of runs F4n, F9 and F10
-find the same 348 pins on the west edge, 580 on the east and 121 on the south).
+table gives their order along each edge (run F1; the database read-backs of runs F4n, F9, F10
+and F12 find the same 348 pins on the west edge, 580 on the east and 121 on the south).
 
 .. list-table::
    :header-rows: 1
@@ -96,16 +96,16 @@ direction for its own launch or capture and the channel.
      - ``cfg_clk``
      - 2.5 ns
 
-The budgets do not count from the clock pins. Each counts from the clock edge as it reaches
-the block's registers: the constraints give every port delay the clock pin of the register
-whose arrival is nearest the mean arrival of all registers of that clock. In run F10 that mean,
-without derates (``make clock-arrivals``), lies 415.7 ps after the edge at ``clk`` at SS,
-315.9 ps at TT and 259.6 ps at FF, and 107.0, 81.8 and 67.4 ps after the edge at
-``cfg_clk``. The registers on port paths lie within 58.8 ps (5% of the period) of the mean at
-every corner, at most 48.0 ps at SS in run F10 (sign-off's clocks check). The
-top level's clock tree should therefore deliver the chip's edge to each copy's clock pins that
-much earlier than to its own registers at the far end of the channel. The Liberty models give
-the same figures for each pin against the block's clock pins.
+The budgets do not count from the clock pins. Each counts from the clock edge as it reaches the
+block's registers: the constraints give every port delay the clock pin of the register whose
+arrival is nearest the mean arrival of all registers of that clock. In runs F10 and F12 that
+mean, without derates (``make clock-arrivals``), lies 415.7 ps after the edge at ``clk`` at SS,
+315.9 ps at TT and 259.6 ps at FF, and 107.0, 81.8 and 67.4 ps after the edge at ``cfg_clk``.
+The registers on port paths lie within 58.8 ps (5% of the period) of the mean at every corner,
+at most 48.0 ps at SS in runs F10 and F12 (sign-off's clocks check). The top level's clock tree
+should therefore deliver the chip's edge to each copy's clock pins that much earlier than to
+its own registers at the far end of the channel. The Liberty models give the same figures for
+each pin against the block's clock pins.
 
 Supply
 ------
@@ -156,8 +156,8 @@ Clocks and resets
 ``clk`` (850 MHz, 1176 ps) and ``cfg_clk`` (200 MHz, 5 ns) are asynchronous to each other. Both
 enter on M5 at the south edge. The block is closed with 35 ps of setup and 8 ps of hold
 uncertainty on both, and the top level's clocks must stay within those. The insertion delay
-from the clock pin to the registers is, over all registers and without derates (run F10,
-``make clock-arrivals``):
+from the clock pin to the registers is, over all registers and without derates (runs F10 and
+F12, which agree to the last digit, ``make clock-arrivals``):
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +222,7 @@ clocked during shift. The shift constraints run both clocks at 100 MHz (10 ns).
 
 Every flop is scanned except the flops of the reset synchronizers and the first stage of each
 synchronizer. Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Each flop hands on its
-inverted output, so a chain of odd length inverts the data (runs F4n, F9 and F10):
+inverted output, so a chain of odd length inverts the data (runs F4n, F9, F10 and F12):
 
 .. list-table::
    :header-rows: 1
@@ -246,9 +246,10 @@ inverted output, so a chain of odd length inverts the data (runs F4n, F9 and F10
 
 The lockup latch (``DLLx1``) is clocked by ``cfg_clk`` and open while it is low, so chain 7
 shifts with both clocks pulsed together, as the scan-shift simulation of the final netlist
-drives them. The chains hold 9,082 flops in runs F4n, F9 and F10, and the scan-shift simulation of
-each one's final netlist compares 9,230 bits over the eight chains without a mismatch. Only shift has constraints of its own, and
-capture is timed only as functional operation.
+drives them. The chains hold 9,082 flops in runs F4n, F9, F10 and F12, and the scan-shift
+simulation of each one's final netlist compares 9,230 bits over the eight chains without a
+mismatch. Only shift has constraints of its own, and capture is timed only as functional
+operation.
 
 Views
 -----
@@ -329,34 +330,36 @@ The path from ``cfg_rst_n`` into the ``clk`` side of the register-port handshake
 the block by a set_max_delay of one ``clk`` period after its input delay. No model arc can
 carry that bound.
 
-In shift mode OpenSTA passes no clock edge through a clock gate whose test enable is held at
-1, so with the shift constraints it leaves the registers behind the gates, and the scan
-outputs they drive, untimed (13,638 endpoints in runs F4n, F9 and F10). Sign-off times them itself.
+In shift mode OpenSTA passes no clock edge through a clock gate whose test enable is held at 1,
+so with the shift constraints it leaves the registers behind the gates, and the scan outputs
+they drive, untimed (13,638 endpoints in runs F4n, F9, F10 and F12). Sign-off times them
+itself.
 
 Known limits
 ------------
 
-The block is not signed off. Release 1.0 goes out from run F10: F8's routed database (the
+The block is not signed off. Release 1.1 goes out from run F12: F8's routed database (the
 present clock tree), repaired by the ECO stage and routed again in full (F9), then through the
 Vt-swap stage, filled and extracted. Sign-off ends SIGNOFF OPEN on it, with these items open
 and listed in its pending list with their figures and causes:
 
-- Hold misses by 1.4 ps at FF at 4 endpoints: an SRAM write-data input (the SRAM's timing view
-  is typical only), then registers in a lane, the completion queue and the accumulator (-1.2,
-  -0.6 and -0.2 ps). SS and TT meet hold. A top level that times the block flat should expect
-  these four paths to miss hold at FF by that much.
 - The routing leaves 47 violations in the centre strip, 6 of them shorts; LVS finds 5 shorts,
   and the kit's deck one M2 corner-spacing error there. The GDS is therefore not clean, and the
   shorted nets (among them four select nets of the capture mux and four SRAM read-data bits)
   make the silicon function differ from the netlist.
 
-Setup meets at every corner (+6.8 ps at SS), and every output meets its budget; the input
-paths were not read out on their own. No signal pin exceeds the slew limit (worst 302.5 ps at
-SS). The clock trees meet the SDC's 80 ps clock-path limit at every pin (worst 66.4 ps at SS),
-the clock pins meet 60 ps at TT (44.6 ps), and the port registers lie within 48.0 ps of the
-mean arrival at SS (window 58.8 ps). Parasitics, power, the IR drop (VDD 2.69%, VSS 1.66%),
-equivalence and the bench pass on F10.
+Timing meets at every corner and in both modes. Setup is +6.8 ps at SS, and every output meets
+its budget; the input paths were not read out on their own. Hold is +11.8, +10.2 and
++6.2 ps at SS, TT and FF. The Vt-swap stage kept 6 ps of hold margin at FF in its own
+timing, for a top level that times the eight copies flat, where a block's hold can read a few
+picoseconds worse than alone; a top level that finds more than that at a block's short paths
+should report them. 37 cells are the kit's RVT cells, so the top level's own timing and LVS
+must load the RVT library beside the LVT and SLVT ones. No signal pin exceeds the slew limit
+(worst 302.5 ps at SS). The clock trees meet the SDC's 80 ps clock-path limit at every pin
+(worst 66.4 ps at SS), the clock pins meet 60 ps at TT (44.6 ps), and the port registers lie
+within 48.0 ps of the mean arrival at SS (window 58.8 ps). Parasitics, power, the IR drop (VDD
+2.69%, VSS 1.66%), equivalence and the bench pass on F12.
 
-The views were written from F10 and all read back (the views record). They are the views of
-release 1.0, from a database that is not signed off. The port timing and clock arrivals that
-these notes give are F10's.
+The views were written from F12 and all read back (the views record). They are the views of
+release 1.1, from a database that is not signed off. The port timing and clock arrivals that
+these notes give are F12's, which equal F10's.

@@ -513,19 +513,20 @@ count is the detailed router's own violation count.
      -
    * - F12
      - F11 at a 6 ps hold margin, for a top level's flat timing (37 hold swaps); final stage,
-       GDS, views, ``signoff run`` (normal and release) and the own scripts (commit da5504f);
-       release 1.1
+       GDS, views, ``signoff run`` (normal and release) and the own scripts (commits da5504f
+       and 0e04f96); release 1.1
      - sign-off
-     - @@F12_WNS@@
+     - +6.8
      - 0
-     - @@F12_HOLD@@ (FF)
+     - +6.2 (FF)
      -
      - 47 (sign-off routing, pending)
      -
    * - R1
      - ``make signoff`` from a clean checkout of commit 7a566ac into an empty build folder,
        stopped once global route was written, because detailed routing could not end before
-       the session did; every stage's database equal, byte for byte, to the one behind F10
+       the session did; every database up to the tree equal, byte for byte, to the one
+       behind F10 to F12, and the global route equal in its log, guides and DEF
      - global route
      -
      -

@@ -10,10 +10,10 @@ mahseer_are,core_area_um2,43492.7
 mahseer_are,die_area_um2,45349.6
 mahseer_are,excepted_endpoints,418
 mahseer_are,exceptions,17
-mahseer_are,hold_slack_ns,-0.001438
+mahseer_are,hold_slack_ns,0.006212
 mahseer_are,max_delays_ns,29.852
 mahseer_are,period_ns,1.176
-mahseer_are,power_mw,100.1
+mahseer_are,power_mw,100.098
 mahseer_are,setup_slack_ns,0.006813
 mahseer_are,synth_cells,61868
 mahseer_are,timed_endpoints,42334

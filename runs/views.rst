@@ -357,14 +357,15 @@ F12
 ---
 
 ``make -j 2 views VIEW_RUN=F12 THREADS=2`` on F12's final database (F9's ECO route after the
-Vt-swap stage with its hold step at a 6 ps margin, filled and extracted; commit da5504f, in F9's
-build folder) wrote all seven views, stamped ``run F12, commit release-1.0-3-gda5504f`` (the
-name that ``git describe`` gives da5504f), beside the sign-off runs, after the GDS had been
-built once. The views and the read-backs now load the kit's RVT cells too, since 37 of F12's
-cells are RVT. Every read-back passed (the lines are in ``f12_signoff.txt``)::
+Vt-swap stage with its hold step at a 6 ps margin, filled and extracted; commit 0e04f96, in F9's
+build folder) wrote all seven views, stamped ``run F12, commit release-1.0-4-g0e04f96`` (the
+name that ``git describe`` gives 0e04f96), beside the sign-off runs, after the GDS had been
+built again from F12's DEF (closure record, runs F11 and F12). The views and the read-backs now
+load the kit's RVT cells too, since 37 of F12's cells are RVT. Every read-back passed (the lines
+are in ``f12_signoff.txt``)::
 
     PASS db_readback: build/flow/views/mahseer_are.odb names 'run F12, commit
-         release-1.0-3-gda5504f'; outline 174.960 x 259.200 um; 1049 signal pins (west 348 on
+         release-1.0-4-g0e04f96'; outline 174.960 x 259.200 um; 1049 signal pins (west 348 on
          M4, east 580 on M4, south 121 on M5); VDD 80 and VSS 60 straps on M7
     PASS gds_layers: no shape on V7, M8, V8, M9, V9, Pad in build/flow/views/mahseer_are.gds ...;
          highest metal M7

@@ -8,34 +8,33 @@ lane would overflow. A drain port returns finished lines and can empty them. The
 flat hardened macro, `mahseer_are`, on ASAP7 with a seven-layer stack (M1 to M7) at 850 MHz,
 with 12 SRAM macros.
 
-<img src="runs/routed.png" width="360" alt="routed layout of run F10: signal wires on M2 to M7 over the cells and macros">
+<img src="runs/routed.png" width="360" alt="routed layout of run F12: signal wires on M2 to M7 over the cells and macros">
 
-The picture is the routed design of run F10 (see [runs](runs/README.rst)): the west band with
+The picture is the routed design of run F12 (see [runs](runs/README.rst)): the west band with
 the update pins, ingress buffer and lanes, column A (mirrored), the 38 um centre strip, column B
 and the east band with the drain port. M5 and M7 (pink) carry the strip's buses north to south,
 and M6 (blue) crosses the macro columns.
 
-**The block is not signed off. Release 1.0 goes out from run F10, the best routed database,
-with every miss listed** ([doc/release.rst](doc/release.rst); git tag `release-1.0`). The latest whole `signoff run`
-is on F10: F9's database (the ECO stage's repair of F8 and its full reroute) taken through the
-new Vt-swap stage, the final stage and GDS at commit 9558f5f. It ends SIGNOFF OPEN, with 24
-checks passed and routing, DRC, LVS and slack open, each on a row of `signoff/pending`. Under
-the release bars it ends SIGNOFF FAIL, as it must while anything is open.
+**The block is not signed off. Release 1.1 goes out from run F12, the best routed database,
+with every miss listed** ([doc/release.rst](doc/release.rst); git tag `release-1.1`). The latest whole `signoff run`
+is on F12: F9's database (the ECO stage's repair of F8 and its full reroute) taken through the
+Vt-swap stage, the final stage and GDS at commits da5504f and 0e04f96. It ends SIGNOFF OPEN,
+with 25 checks passed and routing, DRC and LVS open, each on a row of `signoff/pending`. Under the
+release bars it ends SIGNOFF FAIL, as it must while anything is open.
 
-What is open:
-- Hold misses by 1.4 ps at FF at four endpoints, worst an SRAM write-data input. SS and TT
-  meet hold.
-- The router leaves 47 violations in the centre strip, 6 of them shorts. LVS finds 5 shorts
-  and the kit's deck one M2 corner-spacing error there. Half of the faults lie in two 6 um
-  squares beside bank 2's pin edges.
+What is open: the router leaves 47 violations in the centre strip, 6 of them shorts. LVS finds
+5 shorts and the kit's deck one M2 corner-spacing error there. Half of the faults lie in two
+6 um squares beside bank 2's pin edges.
 
-Setup now meets at every corner (+6.8 ps at SS, +122.1 ps at TT, +179.2 ps at FF) and no signal
-pin exceeds the slew limit (worst 302.5 ps at SS against 320 ps). The Vt-swap stage got there
-by swapping 11 LVT cells for their SLVT twins, with no wire moved. The clocks check passes
-(worst clock pin 44.6 ps at TT against 60 ps; port registers within 48.0 ps of the mean
-against 58.8 ps), and so does the project's clock-tree slew script (worst 66.4 ps against
-80 ps). Parasitics, power, the IR drop, equivalence, the bench, coverage and mutants pass. The
-seven hand-off views of F10 were written and all read back.
+Timing meets at every corner and in both modes: setup +6.8 ps at SS, +122.1 ps at TT and
++179.2 ps at FF; hold +11.8 ps at SS, +10.2 ps at TT and +6.2 ps at FF; no signal pin over the slew limit
+(worst 302.5 ps at SS against 320 ps). The Vt-swap stage got there with no wire moved: 11 LVT
+cells to their SLVT twins for setup and slew, and 37 cells one Vt slower (to the kit's RVT) for
+hold, at a margin of 6 ps kept for a top level's flat timing. The clocks check passes (worst
+clock pin 44.6 ps at TT against 60 ps; port registers within 48.0 ps of the mean against
+58.8 ps), and so does the project's clock-tree slew script (worst 66.4 ps against 80 ps).
+Parasitics, power, the IR drop, equivalence, the bench, coverage and mutants pass. The seven
+hand-off views of F12 were written and all read back.
 
 Routing, LVS and DRC went into `signoff/pending` after four kinds of fix had not cleared the
 faults: the pin-edge keep-out, the ECO's full reroute (F9), the route of the faults' nets with
@@ -45,71 +44,72 @@ See [runs/closure.rst](runs/closure.rst).
 
 ## Targets and results
 
-Figures are from run F10 unless the row says otherwise: tree C12 (the tree stage of commit
+Figures are from run F12 unless the row says otherwise: tree C12 (the tree stage of commit
 e78dd3c with the branch length that the flow sets by default since bb18176) and its global
 route, routed by `make signoff` at commit e600599 (run F8), repaired by the ECO stage and
 routed again in full by `make signoff` at commit 1b16f4b (run F9), then the Vt-swap stage, the
-final stage, GDS, the views, the sign-off runs and the own scripts at commit 9558f5f (F10).
+final stage, GDS, the views, the sign-off runs and the own scripts at commits da5504f and
+0e04f96 (F12; F10 and F11 were the same database with fewer Vt swaps).
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 850 MHz (1176 ps) | +6.8 ps at SS (`g_lane[29].u_lane.addend[17]` into `u_accumulate.operand4_scale[6]`), +122.1 ps at TT, +179.2 ps at FF; F9 missed by 1.1 ps at SS before the Vt swaps | signoff slack, F10 | met |
-| hold, 8 ps uncertainty | 0 ps | +7.9 ps (SS), +2.9 ps (TT), -1.4 ps (FF, 4 endpoints, worst `u_accumulate.write_data[53]` into the SRAM write data `g_bank[3].u_bank.u_data_low` `wd_in[53]`), both modes | signoff slack, F10 | open |
-| receive-layer, drain and register port budgets | 765, 530, 2500 ps | outputs met at every corner (output setup +157.3 ps at SS, output hold +35.9 ps at FF); the worst setup paths are inside the block; the input paths were not read out on their own | signoff slack, F10 | outputs met |
-| port registers within 5% of the period of the mean | 58.8 ps | 48.0 ps (SS), 39.6 ps (TT), 34.9 ps (FF) | signoff clocks, F10 | met |
-| clock-pin slew at TT | 60 ps | 44.6 ps (worst, `u_accumulate.operand4_data[15]`) | signoff clocks, F10 | met |
-| clock-tree slew, SDC limit | 80 ps at every pin of the trees | none over; worst 66.4 ps at SS (`clkbuf_0_clk/A`), 62.6 ps at TT, 62.1 ps at FF, both modes | own script, F10 | met |
-| signal slew and capacitance | Liberty's limits | none over; worst 302.5 ps at SS (`_067763_/A`), 287.9 ps at TT, 293.5 ps at FF; capacitance met; F9 had 3 pins over at SS before the Vt swaps | signoff electrical, F10 | met |
-| updates a cycle, random lines and lines in sequence | at least 0.99 | 0.9988 | signoff bench, F10 | met |
-| updates a cycle with one drain per eight updates | at least 0.92 at depths 2 to 6 | 0.9838 (depth 2); 0.9838 to 0.9985 at depths 2 to 6 on commit be03372 | signoff bench, F10; `make depths` | met |
-| update-to-completion latency without contention | at most 10 cycles | 7 cycles | signoff bench, F10 | met |
-| cells | about 48,000 in the requirements; 64,000 planned (see the plan, Size) | 61,868 synthesized; 67,481 placed and routed, 56,873 of them without buffers and ties (the size check's count) | signoff size, own check, F10 | met against the plan |
-| outline and utilization, 3:2 | 48% at the floorplan, die at most 45,350 um2 | die 174.96 x 259.20 um (45,350 um2), 47.9% at the floorplan, 51.9% in the final database | own check and signoff goals, F10 | met |
-| SLVT share of cells | at most 32% | 9.4% (6,343 of 67,481) | own check, F10 | met |
-| static IR drop from the bump landings | at most 3% per rail | VDD 2.69% (16.9 mV), VSS 1.66% (10.5 mV), with the workload's activity | signoff ir, F10 | met |
-| layers | M1 to M7 only | no shape above M7 and no via above V6 in the GDS | own check, F10 | met |
-| routing, LVS, kit DRC | clean, no DRC class beyond a stock block's | 47 router violations (6 shorts, M2 to M5; 24 in two 6 um squares beside bank 2's pin edges, the rest in the centre strip), 5 shorts in LVS, 1 M2.S.6 corner-spacing error of the kit's deck on the windows that sign-off samples; as in F9, since no wire moved | signoff routing, lvs, drc, F10 | open, pending |
-| M7 straps continue the top level's grid | published rule | 140 straps where the rule puts them, no M7 shape wider than 640 nm | own check, F10 | met |
-| RTL coverage | 90% lines and branches | 100% lines, 98.2% branches | signoff coverage, F10 | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff mutants, F10 | met |
-| gate-level simulation, equivalence | pass | bench on the synthesized and final netlists; final netlist equal to the synthesized one and to the RTL | signoff gatesim, equiv, rtl, F10 | met |
+| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 850 MHz (1176 ps) | +6.8 ps at SS (`g_lane[29].u_lane.addend[17]` into `u_accumulate.operand4_scale[6]`), +122.1 ps at TT, +179.2 ps at FF; F9 missed by 1.1 ps at SS before the Vt swaps | signoff slack, F12 | met |
+| hold, 8 ps uncertainty | 0 ps | +11.8 ps (SS), +10.2 ps (TT), +6.2 ps (FF, worst `u_drain.read_id[2]` into `u_drain.g_response[1].entry[538]`), both modes; F10 missed by 1.4 ps at FF before the hold swaps | signoff slack, F12 | met |
+| receive-layer, drain and register port budgets | 765, 530, 2500 ps | outputs met at every corner (output setup +157.3 ps at SS, output hold +35.9 ps at FF); the worst setup paths are inside the block; the input paths were not read out on their own | signoff slack, F12 | outputs met |
+| port registers within 5% of the period of the mean | 58.8 ps | 48.0 ps (SS), 39.6 ps (TT), 34.9 ps (FF) | signoff clocks, F12 | met |
+| clock-pin slew at TT | 60 ps | 44.6 ps (worst, `u_accumulate.operand4_data[15]`) | signoff clocks, F12 | met |
+| clock-tree slew, SDC limit | 80 ps at every pin of the trees | none over; worst 66.4 ps at SS (`clkbuf_0_clk/A`), 62.6 ps at TT, 62.1 ps at FF, both modes | own script, F12 | met |
+| signal slew and capacitance | Liberty's limits | none over; worst 302.5 ps at SS (`_067763_/A`), 287.9 ps at TT, 293.5 ps at FF; capacitance met; F9 had 3 pins over at SS before the Vt swaps | signoff electrical, F12 | met |
+| updates a cycle, random lines and lines in sequence | at least 0.99 | 0.9988 | signoff bench, F12 | met |
+| updates a cycle with one drain per eight updates | at least 0.92 at depths 2 to 6 | 0.9838 (depth 2); 0.9838 to 0.9985 at depths 2 to 6 on commit be03372 | signoff bench, F12; `make depths` | met |
+| update-to-completion latency without contention | at most 10 cycles | 7 cycles | signoff bench, F12 | met |
+| cells | about 48,000 in the requirements; 64,000 planned (see the plan, Size) | 61,868 synthesized; 67,481 placed and routed, 56,873 of them without buffers and ties (the size check's count) | signoff size, own check, F12 | met against the plan |
+| outline and utilization, 3:2 | 48% at the floorplan, die at most 45,350 um2 | die 174.96 x 259.20 um (45,350 um2), 47.9% at the floorplan, 51.9% in the final database | own check and signoff goals, F12 | met |
+| SLVT share of cells | at most 32% | 9.4% (6,340 of 67,481) | own check, F12 | met |
+| static IR drop from the bump landings | at most 3% per rail | VDD 2.69% (16.9 mV), VSS 1.66% (10.5 mV), with the workload's activity | signoff ir, F12 | met |
+| layers | M1 to M7 only | no shape above M7 and no via above V6 in the GDS | own check, F12 | met |
+| routing, LVS, kit DRC | clean, no DRC class beyond a stock block's | 47 router violations (6 shorts, M2 to M5; 24 in two 6 um squares beside bank 2's pin edges, the rest in the centre strip), 5 shorts in LVS, 1 M2.S.6 corner-spacing error of the kit's deck on the windows that sign-off samples; as in F9, since no wire moved | signoff routing, lvs, drc, F12 | open, pending |
+| M7 straps continue the top level's grid | published rule | 140 straps where the rule puts them, no M7 shape wider than 640 nm | own check, F12 | met |
+| RTL coverage | 90% lines and branches | 100% lines, 98.2% branches | signoff coverage, F12 | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | signoff mutants, F12 | met |
+| gate-level simulation, equivalence | pass | bench on the synthesized and final netlists; final netlist equal to the synthesized one and to the RTL | signoff gatesim, equiv, rtl, F12 | met |
 
 The macros have only typical views, so paths through them and the IR drop are estimates.
 
 ## Sign-off
 
-`signoff run signoff/mahseer_are.toml -j 8 --record` ran whole on F10 in 46 minutes, beside
-the views and the own scripts, from a second checkout of commit 9558f5f whose build folder held
-F10's final database; its `lock` check compared the locked limits and passed. The verdict is
-SIGNOFF OPEN: 24 checks pass, and routing, DRC, LVS and slack are open, each failing item on a
-row of `signoff/pending` with its figure and cause. The record of the run is
-[runs/closure.rst](runs/closure.rst), its result lines are in `runs/f10_signoff.txt`, and its
+`signoff run signoff/mahseer_are.toml -j 8 --record` ran whole on F12 in 59 minutes, beside
+the release run, the views and the own scripts, from a second checkout of commit 0e04f96 whose
+build folder held F12's final database; its `lock` check compared the locked limits and passed.
+The verdict is SIGNOFF OPEN: 25 checks pass, and routing, DRC and LVS are open, each failing item
+on a row of `signoff/pending` with its figure and cause. The record of the run is
+[runs/closure.rst](runs/closure.rst), its result lines are in `runs/f12_signoff.txt`, and its
 main figures are in `runs/signoff.csv`. There is no `tool:` row: every miss is the design's.
 
-`signoff run --release` ran on the same database and commit beside it, at four jobs, in 93
-minutes, and ended SIGNOFF FAIL: 25 checks passed, and routing, DRC, LVS and slack failed, since
-the release bars allow nothing open.
+`signoff run --release` ran on the same database and commit beside it, at four jobs, in 95
+minutes, and ended SIGNOFF FAIL: 26 checks passed, and routing, DRC and LVS failed, since the
+release bars allow nothing open.
 
 The design is one flat level, so there is no flat timing across a hierarchy to add.
 
-The project's own scripts (`make signoff-own`) on F10:
+The project's own scripts (`make signoff-own`) on F12:
 
-| script | result on F10 |
+| script | result on F12 |
 |---|---|
-| SLVT share | 9.4% (6,343 of 67,481), pass |
+| SLVT share | 9.4% (6,340 of 67,481), pass |
 | no shape above M7, no via above V6 | pass |
 | M7 straps against the published rule, no M7 wider than 640 nm | 140 straps, 20 VDD and 15 VSS landing sites, pass |
 | utilization against the outline | 47.9% at the floorplan, 51.9% placed, pass |
 | clock-tree slew against the SDC's clock-path limit, each corner and mode | pass in all six runs, worst 66.4 ps at SS |
 | scan shift of the final netlist, 8 chains | 9,230 bits, 0 mismatches, pass |
 
-Each script fails on its bad input (`make signoff-own-cases`): on F10, as on F9, all seven
-cases failed as they should, the clock-slew and scan-shift cases included.
+Each script fails on its bad input (`make signoff-own-cases`): on F12, as on F9 and F10, all
+seven cases failed as they should, the clock-slew and scan-shift cases included.
 
-The hand-off views of F10 (`make views VIEW_RUN=F10`, at commit 9558f5f) were all written and
+The hand-off views of F12 (`make views VIEW_RUN=F12`, at commit 0e04f96) were all written and
 read back, and every read-back passes; the timing models' clock-to-output agrees with the
 block's own timing within 0.4 ps at every corner, and `make views-cases` saw each of its
-planted faults fail ([runs/views.rst](runs/views.rst)). They are the views of release 1.0,
+planted faults fail ([runs/views.rst](runs/views.rst)). They are the views of release 1.1,
 from a database that is not signed off.
 
 ## RTL freeze
@@ -137,20 +137,22 @@ registers inside their window at every corner. Closed in F9: the clock-tree slew
 both pass.
 
 Closed in F10: setup (+6.8 ps at SS) and signal slew (worst 302.5 ps), by the Vt-swap stage.
+Closed in F12: hold (+6.2 ps at FF, with 6 ps kept as margin in the stage's own timing), by
+the same stage taking 37 cells one Vt slower.
 
 Open, with the next step for each:
-- hold (-1.4 ps at FF, four endpoints, worst an SRAM write-data input). Next: a slower Vt for
-  the swap stage (the kit's RVT cells, which the flow and sign-off do not load today), or delay
-  cells once a route of a few changed nets converges.
-- routing faults, LVS shorts and one M2.S.6 error (47, 5 and 1 in F9 and F10), now pending: 24
+- routing faults, LVS shorts and one M2.S.6 error (47, 5 and 1 in F9 to F12), now pending: 24
   of the faults lie in two 6 um squares beside bank 2's pin edges, where four select buffers of
   the capture mux (33 sinks each) and the read data of banks 2 and 3 meet. Next: a placement
   that gives the select buffers fewer sinks or keeps the density lower beside the pin edges,
   judged by a route.
-- hold buffers: 2,538 in F10 (F4n: 1,858), above the target of about 2,000.
+- hold buffers: 2,538 in F12 (F4n: 1,858), above the target of about 2,000.
 - a clean `make signoff` from one commit. F8's routing took 3 h 26 min and F9's ECO route
   3 h 6 min at twelve threads, so the whole chain takes about eleven hours, more than a working
-  day; the stages are kept by content, so a run goes on from the last stage built.
+  day; the stages are kept by content, so a run goes on from the last stage built. Its first
+  part ran (R1, commit 7a566ac, empty build folder): every database up to the tree equal byte
+  for byte to F12's own, and the global route equal in its log, guides and DEF. It stopped
+  before detailed routing.
 
 ## Using it
 
@@ -161,7 +163,7 @@ ASAP7 kit.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: what CI runs (sign-off of the sources, bench, coverage and mutants, the four-state check, the flow through global placement with its checks, and the early sign-off), the independent steps side by side; 1,025 s in a clean run at commit 10c5113 on the otherwise idle build machine (1,373 s while other runs shared it) |
+| `.ci/run` | the test command: what CI runs (sign-off of the sources, bench, coverage and mutants, the four-state check, the flow through global placement with its checks, and the early sign-off), the independent steps side by side; 1,025 s in a clean run at commit 10c5113 on the otherwise idle build machine, 1,363 s at commit 0e04f96 beside two sign-off runs |
 | `make tech` | builds the seven-layer platform from the installed kit under build/tech |
 | `make flow-place` | synthesis, floorplan, macros, pins, grid, taps, scan, placement |
 | `make flow-gds views` | clock trees, routing, final database, GDS, LEF and Liberty abstracts |
@@ -175,7 +177,8 @@ Stages run at `THREADS` threads (4 by default, as for every run). Detailed routi
 repair and route and the route fix always run at twelve (`ROUTE_THREADS`), because the router's
 result depends on its thread count. The route fix runs only with `ROUTE_FIX=1`: it has not
 converged on this design, so by default the ECO's route goes straight to the Vt-swap stage,
-which swaps LVT gates for their SLVT twins on the last setup and slew misses and moves no wire.
+which swaps LVT gates for their SLVT twins on the last setup and slew misses, and takes gates
+and registers one Vt slower (to the kit's RVT) on the shortest hold paths, and moves no wire.
 A stage is redone when the content of a source that it reads changes, not when only its date
 does: each source has an MD5 stamp under build/content that is rewritten only when the sum
 changes, so a new checkout over a kept build folder redoes nothing that it does not have to.
@@ -188,7 +191,7 @@ plants a fault in each kind of view.
 - [doc/plan.rst](doc/plan.rst): the plan, with the pipeline, scheduler, size, floorplan, budgets and power grid
 - [doc/interface.rst](doc/interface.rst): what the ports and registers do
 - [doc/integration.rst](doc/integration.rst): what the chip's top level needs
-- [doc/release.rst](doc/release.rst): release 1.0, its figures and its open items
+- [doc/release.rst](doc/release.rst): release 1.1, its figures and its open items
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers them
 - [doc/models.rst](doc/models.rst): the protocol models
 - [runs/README.rst](runs/README.rst): the runs and their records
