@@ -524,8 +524,8 @@ count is the detailed router's own violation count.
      -
    * - R1
      - ``make signoff`` from a clean checkout of commit 7a566ac into an empty build folder,
-       stopped once global route was written, because detailed routing could not end before
-       the session did; every database up to the tree equal, byte for byte, to the one
+       stopped once global route was written, because detailed routing could not end within
+       the time that a run can last on the build machine; every database up to the tree equal, byte for byte, to the one
        behind F10 to F12, and the global route equal in its log, guides and DEF
      - global route
      -
