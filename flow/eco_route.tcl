@@ -79,8 +79,17 @@ if {$full} {
   }
   puts "ECO: $destroyed signal nets lose their wires"
   file delete $eco_report
+  # The full reroute runs up to 25 passes, not the routing stage's 15. In
+  # run F9 its count still fell at every pass to the end (81, 57, 55 and 47
+  # after passes 12 to 15, which took 7 to 18 minutes each), and the
+  # router cannot resume from a routed database: a pass on kept wires knows
+  # no fault until it has checked a worker (probe D1). The router ends
+  # early once a pass leaves no violation (probe N1's routes stopped so
+  # after their third pass under the default limit of 64). The ten passes
+  # more bound the stage at about two hours beyond F9's 3 h 6 min at twelve
+  # threads.
   detailed_route \
-    -droute_end_iter 15 \
+    -droute_end_iter 25 \
     -output_drc $eco_report \
     -drc_report_iter_step 5 \
     -verbose 1
