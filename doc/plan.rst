@@ -439,7 +439,8 @@ output load is short.
 The global-route stage repairs timing on wire values fitted to the extraction of a
 routed run (``flow/wire_rc.tcl``), not on the platform's, which read global route about
 100 ps better than the extracted wires; the ECO stage repairs what is left on the extracted
-wires themselves and routes every signal net again. The last few picoseconds of setup and slew
+wires themselves and routes every signal net again, in up to 25 router passes (the routing
+stage takes 15). The last few picoseconds of setup and slew
 are then taken by swapping LVT gates for their SLVT twins, which share outline and pins, so no
 wire moves. The last few picoseconds of hold at FF are taken the same way in the other
 direction: a gate on the short path, or its launch register, goes one Vt slower (SLVT to LVT,

@@ -534,6 +534,17 @@ count is the detailed router's own violation count.
      -
      -
      -
+   * - HS1
+     - probe on F12's extraction and F9's global-route estimate: each hold buffer's worst hold
+       path and own delay; 1,144 of 2,538 keep 5 ps without themselves (upper bound), and the
+       estimate puts the clocks about 61 ps later than extraction; removal in STA gave no count
+     - probe
+     -
+     -
+     - +6.2 (FF)
+     -
+     -
+     - 2,538 hold buffers
 
 Records:
 
@@ -549,8 +560,9 @@ Records:
   the trunk rule's routing faults (F5, F6, L1), the legal trunk rule (N1, C11, C12), C12
   routed, repaired and signed off without the ECO's reroute (F8, F8e, F8n, F8f), the faults'
   area, C12 with the ECO's reroute through sign-off (F9, F9f), the routes with held wires
-  (H1 to H3, D1, D2), the Vt swaps through sign-off (F10), the hold swaps (F11, F12) and the
-  clean rebuild's first part (R1)
+  (H1 to H3, D1, D2), the Vt swaps through sign-off (F10), the hold swaps (F11, F12), the
+  clean rebuild's first part (R1) and the hold buffers that the routed timing does not need
+  (HS1)
 - ``f6_route.txt``: excerpts of F6's routing log and clock-slew figures
 - ``f8_route.txt``: excerpts of F8's routing, extraction and ECO repair, and its clock-slew
   figures
@@ -568,4 +580,5 @@ Records:
 - ``f12_signoff.txt``: F12's Vt swaps, its sign-off runs (normal and release) and the own
   scripts', views' and hold-buffer count's result lines, with F11's hold step and sign-off
   lines
+- ``f12_hold_surplus.txt``: the hold-buffer probes on F12 and on F9's global route (HS1)
 - ``signoff.csv``: the main figures of the last whole run, written by ``signoff run --record``

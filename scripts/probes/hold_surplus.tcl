@@ -5,6 +5,7 @@
 # timing does not need. For every hold buffer (an instance named hold<N>,
 # as the resizer's hold repair names them) it writes one line:
 #   name  driver  slack_SS  delay_SS  slack_FF  delay_FF
+#   start_FF  end_FF  start_arrival_FF  arrival_FF  required_FF
 # where slack is the worst hold slack through the buffer's output at the
 # corner, delay the buffer's own input-to-output delay on that worst path,
 # and driver the hold buffer that drives its input, or "-". The slacks are
@@ -21,14 +22,29 @@ foreach name {STAGE_INPUT PROBE_OUT} {
     exit 1
   }
 }
-set spef [file rootname $::env(STAGE_INPUT)].spef
-if {![file readable $spef]} {
-  puts "FAIL hold_surplus: cannot read $spef"
-  exit 1
+# PARASITICS
+# The extraction beside the database, or with PROBE_PARASITICS=estimate the
+# global-route stage's own estimate on its fitted wire values.
+if {[info exists ::env(PROBE_PARASITICS)] && $::env(PROBE_PARASITICS) eq "estimate"} {
+  if {![grt::have_routes]} {
+    puts "FAIL hold_surplus: $::env(STAGE_INPUT) has no global routes to estimate on"
+    exit 1
+  }
+  source flow/wire_rc.tcl
+  estimate_parasitics -global_routing
+  read_constraints {estimate_parasitics -global_routing}
+  set parasitics "global-route estimate"
+} else {
+  set spef [file rootname $::env(STAGE_INPUT)].spef
+  if {![file readable $spef]} {
+    puts "FAIL hold_surplus: cannot read $spef"
+    exit 1
+  }
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  read_constraints "read_spef -corner slow $spef; read_spef -corner fast $spef"
+  set parasitics $spef
 }
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-read_constraints "read_spef -corner slow $spef; read_spef -corner fast $spef"
 
 set block [ord::get_db_block]
 set buffers {}
@@ -54,27 +70,38 @@ proc through {inst corner} {
     puts "FAIL hold_surplus: $name has no input or output pin"
     exit 1
   }
-  set paths [find_timing_paths -corner $corner -path_delay min -through [get_pins $out] -group_path_count 1]
-  if {[llength $paths] == 0} { return [list "-" "-"] }
+  set paths [find_timing_paths -corner $corner -path_delay min -through [get_pins $out] -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} { return [list "-" "-" "-" "-" "-" "-" "-"] }
   set path [lindex $paths 0]
   set slack [get_property $path slack]
   set at_in ""
   set at_out ""
+  set first ""
   foreach point [get_property $path points] {
     set pin [get_full_name [get_property $point pin]]
-    if {$pin eq $in} { set at_in [get_property $point arrival] }
-    if {$pin eq $out} { set at_out [get_property $point arrival] }
+    set arrival [get_property $point arrival]
+    if {$first eq ""} { set first [list $pin $arrival] }
+    if {$pin eq $in} { set at_in $arrival }
+    if {$pin eq $out} { set at_out $arrival }
+    set last [list $pin $arrival]
   }
   if {$at_in eq "" || $at_out eq ""} {
     puts "FAIL hold_surplus: the worst path through $out does not pass $in"
     exit 1
   }
-  return [list [format %.2f [sta::time_sta_ui $slack]] [format %.2f [sta::time_sta_ui [expr {$at_out - $at_in}]]]]
+  # The properties read in the user time unit already (ps with this kit).
+  # The first point is the start (a register's clock pin, at its clock
+  # arrival, or an input port), the last the end; the required time of a
+  # hold check is the arrival less the slack.
+  set arrival [lindex $last 1]
+  return [list [format %.2f $slack] [format %.2f [expr {$at_out - $at_in}]] \
+    [lindex $first 0] [lindex $last 0] [format %.2f [lindex $first 1]] [format %.2f $arrival] \
+    [format %.2f [expr {$arrival - $slack}]]]
 }
 
 set handle [open $::env(PROBE_OUT) w]
-puts $handle "# Written by scripts/probes/hold_surplus.tcl from $::env(STAGE_INPUT), constraints $::env(FUNC_SDC)"
-puts $handle "# name driver slack_SS delay_SS slack_FF delay_FF (ps)"
+puts $handle "# Written by scripts/probes/hold_surplus.tcl from $::env(STAGE_INPUT), parasitics $parasitics, constraints $::env(FUNC_SDC)"
+puts $handle "# name driver slack_SS delay_SS slack_FF delay_FF start_FF end_FF start_arrival_FF arrival_FF required_FF (ps)"
 set done 0
 foreach inst $buffers {
   set driver "-"
@@ -88,7 +115,9 @@ foreach inst $buffers {
       }
     }
   }
-  puts $handle [join [concat [list [$inst getName] $driver] [through $inst slow] [through $inst fast]] " "]
+  set slow [through $inst slow]
+  set fast [through $inst fast]
+  puts $handle [join [concat [list [$inst getName] $driver] [lrange $slow 0 1] [lrange $fast 0 1] [lrange $fast 2 end]] " "]
   incr done
   if {$done % 250 == 0} { puts "hold_surplus: $done of [llength $buffers]" }
 }

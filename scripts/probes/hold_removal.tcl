@@ -1,0 +1,81 @@
+# Usage: env FLOW_BUILD=... PLATFORM_DIR=... DONT_USE_CELLS=... FUNC_SDC=constraints/func.sdc
+#        STAGE_INPUT=<routed .odb with its .spef beside it> PROBE_LIST=<names, one a line>
+#        PROBE_MARGIN=5 PROBE_OUT=<.odb to write>
+#        openroad -threads 1 -no_init -exit scripts/probes/hold_removal.tcl
+# Probe, not a check: whether the hold buffers that
+# scripts/probes/hold_surplus.py lists (each with its own spare slack of at
+# least 5 ps) can go together from the routed design. It removes them all,
+# times the design again and counts the endpoints under the margin at SS and
+# FF in the mode of FUNC_SDC, naming the worst at FF. The joined nets of
+# removed buffers may lose their extracted wires, which makes their delay
+# shorter and so errs on the side of hold. It writes the edited database,
+# so that the other mode can be timed on it (PROBE_LIST=- times it and
+# removes nothing). No path is searched with -through here: such a search
+# leaves its pins constrained, and the resizer then refuses to remove their
+# buffers (RSZ-0097).
+source flow/corners.tcl
+source flow/rvt.tcl
+
+foreach name {STAGE_INPUT PROBE_LIST PROBE_MARGIN} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL hold_removal: $name is not set"
+    exit 1
+  }
+}
+set spef [file rootname $::env(STAGE_INPUT)].spef
+if {![file readable $spef]} {
+  puts "FAIL hold_removal: cannot read $spef"
+  exit 1
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+read_constraints "read_spef -corner slow $spef; read_spef -corner fast $spef"
+set margin $::env(PROBE_MARGIN)
+set block [ord::get_db_block]
+
+proc worst {corner kind} {
+  set paths [find_timing_paths -corner $corner -path_delay $kind -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} { return 1e6 }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Endpoints under the margin at a corner, with their slack.
+proc under {corner margin} {
+  set ends {}
+  foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $margin -sort_by_slack] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  return $ends
+}
+
+puts [format "hold_removal: before: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps; under %s ps: %d at SS, %d at FF" \
+  [worst slow max] [worst slow min] [worst fast min] $margin [llength [under slow $margin]] [llength [under fast $margin]]]
+set removed 0
+if {$::env(PROBE_LIST) ne "-"} {
+  set handle [open $::env(PROBE_LIST)]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  set cells {}
+  foreach name $names {
+    if {[$block findInst $name] eq "NULL" || ![regexp {^hold[0-9]+$} $name]} {
+      puts "FAIL hold_removal: $name is not a hold buffer of $::env(STAGE_INPUT)"
+      exit 1
+    }
+    lappend cells [get_cells $name]
+  }
+  remove_buffers $cells
+  foreach name $names {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+  }
+}
+set ss [under slow $margin]
+set ff [under fast $margin]
+puts [format "hold_removal: %d of the list removed; after: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps; under %s ps: %d at SS, %d at FF (%s)" \
+  $removed [worst slow max] [worst slow min] [worst fast min] $margin [llength $ss] [llength $ff] $::env(FUNC_SDC)]
+foreach item [lrange $ff 0 19] {
+  puts [format "hold_removal: FF %-70s %7.1f ps" {*}$item]
+}
+if {[info exists ::env(PROBE_OUT)] && $::env(PROBE_OUT) ne ""} {
+  write_db $::env(PROBE_OUT)
+}
