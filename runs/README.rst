@@ -536,12 +536,13 @@ count is the detailed router's own violation count.
      -
    * - HS1
      - probe on F12's extraction and F9's global-route estimate: each hold buffer's worst hold
-       path and own delay; 1,144 of 2,538 keep 5 ps without themselves (upper bound), and the
-       estimate puts the clocks about 61 ps later than extraction; removal in STA gave no count
+       path and own delay; 1,144 of 2,538 keep 5 ps without themselves each alone, and the
+       estimate puts the clocks about 61 ps later than extraction; in STA, 521 removed together
+       keep hold at +6.5 ps at SS and +4.5 ps at FF (func), and shift mode is unchanged
      - probe
      -
      -
-     - +6.2 (FF)
+     - +4.5 (FF, 521 removed)
      -
      -
      - 2,538 hold buffers

@@ -10,7 +10,9 @@
 # removed buffers may lose their extracted wires, which makes their delay
 # shorter and so errs on the side of hold. It writes the edited database,
 # so that the other mode can be timed on it (PROBE_LIST=- times it and
-# removes nothing). No path is searched with -through here: such a search
+# removes nothing), and with PROBE_ENDS it lists every endpoint under the
+# margin, so that scripts/probes/hold_surplus.py can leave out the buffers
+# whose worst path ends there and the probe run again. No path is searched with -through here: such a search
 # leaves its pins constrained, and the resizer then refuses to remove their
 # buffers (RSZ-0097).
 source flow/corners.tcl
@@ -56,25 +58,41 @@ if {$::env(PROBE_LIST) ne "-"} {
   set handle [open $::env(PROBE_LIST)]
   set names [split [string trim [read $handle]] "\n"]
   close $handle
-  set cells {}
   foreach name $names {
     if {[$block findInst $name] eq "NULL" || ![regexp {^hold[0-9]+$} $name]} {
       puts "FAIL hold_removal: $name is not a hold buffer of $::env(STAGE_INPUT)"
       exit 1
     }
-    lappend cells [get_cells $name]
   }
-  remove_buffers $cells
+  # The cells go in as separate arguments: remove_buffers hands its argument
+  # list to get_cells, and one argument holding a collection of many cells
+  # matched nothing, so it removed every buffer of the design (10,388, the
+  # clock trees' among them), not the 1,301 listed.
+  set before_count [llength [$block getInsts]]
+  remove_buffers {*}[get_cells $names]
+  set gone [expr {$before_count - [llength [$block getInsts]]}]
   foreach name $names {
     if {[$block findInst $name] eq "NULL"} { incr removed }
+  }
+  if {$gone != $removed} {
+    puts "FAIL hold_removal: $gone instances went, $removed of them listed"
+    exit 1
   }
 }
 set ss [under slow $margin]
 set ff [under fast $margin]
 puts [format "hold_removal: %d of the list removed; after: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps; under %s ps: %d at SS, %d at FF (%s)" \
   $removed [worst slow max] [worst slow min] [worst fast min] $margin [llength $ss] [llength $ff] $::env(FUNC_SDC)]
-foreach item [lrange $ff 0 19] {
+foreach item [lrange $ff 0 9] {
   puts [format "hold_removal: FF %-70s %7.1f ps" {*}$item]
+}
+# Every endpoint under the margin, for the next list.
+if {[info exists ::env(PROBE_ENDS)] && $::env(PROBE_ENDS) ne ""} {
+  set handle [open $::env(PROBE_ENDS) w]
+  foreach {corner items} [list SS $ss FF $ff] {
+    foreach item $items { puts $handle "$corner [lindex $item 0] [format %.2f [lindex $item 1]]" }
+  }
+  close $handle
 }
 if {[info exists ::env(PROBE_OUT)] && $::env(PROBE_OUT) ne ""} {
   write_db $::env(PROBE_OUT)

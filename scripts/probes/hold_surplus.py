@@ -2,11 +2,14 @@
 """Joins the files of scripts/probes/hold_surplus.tcl (one per mode) and says
 how many hold buffers the routed timing does not need.
 
-Usage: hold_surplus.py TREE_MAX GRT_MAX FILE [FILE ...] [--list OUT]
+Usage: hold_surplus.py TREE_MAX GRT_MAX FILE [FILE ...] [--list OUT] [--failing ENDS ...]
 
 With --list it writes to OUT the buffers whose own spare slack (slack less
 delay, worst corner and mode) is at least 5 ps, most first, one name a
-line, for scripts/probes/hold_removal.tcl.
+line, for scripts/probes/hold_removal.tcl. Each --failing file (that
+probe's PROBE_ENDS) names endpoints that failed when a list was removed;
+buffers whose worst path in the first FILE ends at one of them are left
+out of the list.
 
 TREE_MAX and GRT_MAX are the highest hold<N> index in the tree stage's and
 the global-route stage's databases; the resizer numbers new cells upward, so
@@ -50,7 +53,9 @@ def read(paths):
                 if len(fields) != 11:
                     fail(f"{path}: unread line: {line.rstrip()}")
                 name, driver = fields[0], fields[1]
-                entry = buffers.setdefault(name, {"driver": driver, "corners": {}})
+                entry = buffers.setdefault(name, {"driver": driver, "corners": {}, "end": "-"})
+                if mode == 0:
+                    entry["end"] = fields[7]
                 if entry["driver"] != driver:
                     fail(f"{name} has driver {driver} in {path}, {entry['driver']} before")
                 for corner, (slack, delay) in (("SS", fields[2:4]), ("FF", fields[4:6])):
@@ -122,6 +127,21 @@ def surplus(group, buffers, margin):
 def main():
     args = sys.argv[1:]
     listing = None
+    failing = set()
+    while "--failing" in args:
+        at = args.index("--failing")
+        if at + 1 >= len(args):
+            fail("--failing needs a file")
+        try:
+            with open(args[at + 1]) as handle:
+                for line in handle:
+                    fields = line.split()
+                    if len(fields) != 3:
+                        fail(f"{args[at + 1]}: unread line: {line.rstrip()}")
+                    failing.add(fields[1])
+        except OSError as error:
+            fail(f"cannot read {args[at + 1]}: {error}")
+        del args[at:at + 2]
     if "--list" in args:
         at = args.index("--list")
         if at + 1 >= len(args):
@@ -129,7 +149,7 @@ def main():
         listing = args[at + 1]
         del args[at:at + 2]
     if len(args) < 3:
-        fail("usage: hold_surplus.py TREE_MAX GRT_MAX FILE [FILE ...] [--list OUT]")
+        fail("usage: hold_surplus.py TREE_MAX GRT_MAX FILE [FILE ...] [--list OUT] [--failing ENDS ...]")
     tree_max, grt_max = int(args[0]), int(args[1])
     buffers = read(args[2:])
     groups = chains(buffers)
@@ -152,7 +172,7 @@ def main():
               f"(tree {per_stage['tree']}, global route {per_stage['global route']}, ECO {per_stage['ECO']})")
     if listing:
         own = sorted(((min(s - d for s, d in e["corners"].values()), n)
-                      for n, e in buffers.items() if e["corners"]), reverse=True)
+                      for n, e in buffers.items() if e["corners"] and e["end"] not in failing), reverse=True)
         with open(listing, "w") as handle:
             for spare, name in own:
                 if spare >= 5.0:
