@@ -498,7 +498,7 @@ Register-port reset
 
 ``cfg_ack`` is low once three rising edges of ``cfg_clk`` have passed since ``cfg_rst_n`` fell,
 and stays low until the reset has been released. An access that the ``clk`` side had already
-finished can still raise it before then. A register-port reset ends any access in progress;
+finished can still raise it before then, with its read data. A register-port reset ends any access in progress;
 a write in progress may or may not have taken effect. It does not touch the core, its traffic or
 its registers. A request may be raised at any time after
 ``cfg_rst_n`` rises, in the first cycle too. It is served normally, and ``cfg_ack`` rises once

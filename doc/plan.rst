@@ -307,7 +307,7 @@ RTL freeze
 
 The RTL was frozen at commit be03372. From there an RTL change needs a reason from a report, a
 review or a failing test, and is recorded with it. What the chip's top level builds around is
-frozen with it, in the table below. One RTL change has been made since.
+frozen with it, in the table below. Two RTL changes have been made since.
 
 - Sliced capture selects. In run F1 the worst setup group (-101.4 ps at SS, extracted) started
   at the scheduler's ``stage2_line[1:0]``, the bank select of the 4:1 capture mux in
@@ -317,6 +317,12 @@ frozen with it, in the table below. One RTL change has been made since.
   for each 32-bit slice of the line and one for the metadata, loaded in the same cycle as
   ``stage2_line`` from the scheduler's issue. The function is unchanged, and the bench,
   coverage, mutants and equivalence were run again on it.
+- Read data register without reset. The bench's case ``cfg_reset_read`` failed: with
+  ``cfg_rst_n`` falling in the last two ``cfg_clk`` cycles before ``cfg_ack`` of a read,
+  ``cfg_ack`` rose with ``cfg_rdata`` 0, or rose with the read value and turned to 0 while still
+  high. The ``clk`` side cleared ``read_data`` four ``clk`` edges after the fall, while the
+  acknowledge was still in its ``cfg_clk`` synchronizer and ``cfg_rdata`` still loaded it.
+  ``read_data`` in ``register_port`` now has no reset.
 
 .. list-table::
    :header-rows: 1
@@ -395,10 +401,13 @@ while the logic behind it is in reset. ``test_mode`` selects the raw reset in pl
 outputs. Every other flop has a synchronous reset or none, because the ASAP7 scan flop has no
 asynchronous reset.
 
-The ``clk`` side of the register-port handshake (request synchronizer, acknowledge flop, read
-data register) is reset from ``cfg_rst_n`` through its own ``reset_sync`` in the ``clk`` domain,
-not from ``rst_n``. A core reset alone neither repeats nor loses an access, and a request that
-arrives while the core is in reset waits until the core has left reset.
+The ``clk`` side of the register-port handshake (request synchronizer and acknowledge flop) is
+reset from ``cfg_rst_n`` through its own ``reset_sync`` in the ``clk`` domain, not from
+``rst_n``. A core reset alone neither repeats nor loses an access, and a request that arrives
+while the core is in reset waits until the core has left reset. The read data register has no
+reset: only an access loads it, so it holds while the ``cfg_clk`` side may still take it after
+``cfg_rst_n`` falls. No other value that crosses is cleared by a reset on its sending side: the
+request fields have no reset, and the request level and the acknowledge enter synchronizers.
 
 Clock gates (``ICGx*``, test enable tied to ``scan_en``) sit behind ``clock_gate`` on each
 ingress entry, each pipeline stage register bank, the completion buffer, the drain response

@@ -40,7 +40,6 @@ module register_port (
   logic        ack_synced;
 
   logic        core_port_reset;
-  logic        core_logic_reset;
   logic        request_synced;
   logic        access_ack;
   logic        access;
@@ -111,14 +110,17 @@ module register_port (
 
   // CLK SIDE OF THE HANDSHAKE
   // This side is reset from cfg_rst_n only. A core reset must neither drop the acknowledge nor
-  // reload the request, or an access that was already done would be done again.
+  // reload the request, or an access that was already done would be done again. Only the
+  // port reset is used: the read data below has no reset.
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_cfg_reset_core (
     .clk(clk),
     .reset_in_n(cfg_rst_n),
     .test_mode(test_mode),
     .port_reset(core_port_reset),
-    .logic_reset(core_logic_reset)
+    .logic_reset()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // The request synchronizer and the acknowledge must leave and enter reset at the same edge.
   // With the acknowledge cleared a cycle before the synchronizer, a request still high in it
@@ -143,10 +145,11 @@ module register_port (
     end
   end
 
+  // The read data has no reset: only an access loads it. The cfg_clk side can still take it
+  // after cfg_rst_n falls, while the acknowledge is in its synchronizer, so a clear here would
+  // reach cfg_rdata with the acknowledge high.
   always_ff @(posedge clk) begin
-    if (core_logic_reset) begin
-      read_data <= 32'b0;
-    end else if (access) begin
+    if (access) begin
       read_data <= request_write ? 32'b0 : read_value;
     end
   end
