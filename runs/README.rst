@@ -546,6 +546,17 @@ count is the detailed router's own violation count.
      -
      -
      - 2,538 hold buffers
+   * - F13
+     - F9's ECO repair routed again in full in up to 25 router passes (commit ebb1330), then
+       the Vt-swap stage (F12's 48 moves), the final stage and GDS; not signed off, its build
+       folder lost with the build machine
+     - GDS
+     - +6.8
+     - 0
+     - +6.2 (FF)
+     -
+     - 7 (47 after pass 15)
+     -
 
 Records:
 
@@ -562,8 +573,8 @@ Records:
   routed, repaired and signed off without the ECO's reroute (F8, F8e, F8n, F8f), the faults'
   area, C12 with the ECO's reroute through sign-off (F9, F9f), the routes with held wires
   (H1 to H3, D1, D2), the Vt swaps through sign-off (F10), the hold swaps (F11, F12), the
-  clean rebuild's first part (R1) and the hold buffers that the routed timing does not need
-  (HS1)
+  clean rebuild's first part (R1), the hold buffers that the routed timing does not need
+  (HS1) and the ECO's route in 25 passes (F13)
 - ``f6_route.txt``: excerpts of F6's routing log and clock-slew figures
 - ``f8_route.txt``: excerpts of F8's routing, extraction and ECO repair, and its clock-slew
   figures

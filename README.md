@@ -22,7 +22,13 @@ Vt-swap stage, the final stage and GDS at commits da5504f and 0e04f96. It ends S
 with 25 checks passed and routing, DRC and LVS open, each on a row of `signoff/pending`. Under the
 release bars it ends SIGNOFF FAIL, as it must while anything is open.
 
-What is open: the router leaves 47 violations in the centre strip, 6 of them shorts. LVS finds
+**The RTL has changed since release 1.1**: the register port's read data register no longer
+has a reset (see RTL freeze). F12 is the layout of the RTL before that change, and every
+layout figure below is F12's. The layout of the present RTL, run F14, is `make signoff` from an
+empty build folder ([runs](runs/README.rst) gives the stage that it has reached). Until it has
+been signed off, no database of the present RTL has been laid out whole.
+
+What is open in F12: the router leaves 47 violations in the centre strip, 6 of them shorts. LVS finds
 5 shorts and the kit's deck one M2 corner-spacing error there. Half of the faults lie in two
 6 um squares beside bank 2's pin edges.
 
@@ -114,9 +120,11 @@ from a database that is not signed off.
 
 ## RTL freeze
 
-The RTL was frozen at commit be03372. One change followed, for a reason from F1's slack report:
-the accumulator registers its own one-hot bank select and forwarding selects, one copy for each
-32-bit slice (plan, RTL freeze). The outline is frozen: a die of 174.96 x 259.20 um and a core
+The RTL was frozen at commit be03372. Two changes followed (plan, RTL freeze). For a reason
+from F1's slack report, the accumulator registers its own one-hot bank select and forwarding
+selects, one copy for each 32-bit slice. For the bench case `cfg_reset_read`, which failed, the
+register port's read data register has no reset, so that a register-port reset during a read
+cannot clear the data that a rising `cfg_ack` carries. The outline is frozen: a die of 174.96 x 259.20 um and a core
 of 170.64 x 254.88 um (2.16 um margin). The M7 rule that the top level continues: tracks at
 x = 0.016 + 0.064n um; a VDD bundle centred on the track nearest x = 12.5 + 50k um and a VSS
 bundle on the track nearest x = 37.5 + 50k um; twenty 0.544 um straps at 0.64 um in each
@@ -141,18 +149,20 @@ Closed in F12: hold (+6.2 ps at FF, with 6 ps kept as margin in the stage's own 
 the same stage taking 37 cells one Vt slower.
 
 Open, with the next step for each:
+- the layout of the present RTL (F14), then its sign-off, own scripts and views.
 - routing faults, LVS shorts and one M2.S.6 error (47, 5 and 1 in F9 to F12), now pending: 24
   of the faults lie in two 6 um squares beside bank 2's pin edges, where four select buffers of
-  the capture mux (33 sinks each) and the read data of banks 2 and 3 meet. Next: a placement
-  that gives the select buffers fewer sinks or keeps the density lower beside the pin edges,
-  judged by a route.
+  the capture mux (33 sinks each) and the read data of banks 2 and 3 meet. The ECO's route now
+  runs up to 25 passes, which took F9's repaired database from 47 router violations to 7 (run
+  F13, not signed off). Next: a placement that gives the select buffers fewer sinks or keeps
+  the density lower beside the pin edges, judged by a route.
 - hold buffers: 2,538 in F12 (F4n: 1,858), above the target of about 2,000.
-- a clean `make signoff` from one commit. F8's routing took 3 h 26 min and F9's ECO route
-  3 h 6 min at twelve threads, so the whole chain takes about eleven hours, more than a working
+- a clean `make signoff` from one commit. F8's routing took 3 h 26 min and F13's ECO route
+  in 25 passes 3 h 50 min at twelve threads, so the whole chain takes about twelve hours, more than a working
   day; the stages are kept by content, so a run goes on from the last stage built. Its first
   part ran (R1, commit 7a566ac, empty build folder): every database up to the tree equal byte
   for byte to F12's own, and the global route equal in its log, guides and DEF. It stopped
-  before detailed routing.
+  before detailed routing. F14 is the next such run.
 
 ## Using it
 
