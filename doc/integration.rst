@@ -195,18 +195,18 @@ is in reset.
 
 A core reset alone drops ``rx_upd_ready`` and ``drn_req_ready`` within 4 edges of ``clk``, and
 ``rx_cpl_valid`` and ``drn_rsp_valid`` by the same time. It discards every update and drain
-accepted before it without a completion or response. The readys rise within 10 edges of
-``clk`` after ``rst_n`` rises, and a beat offered in the first cycle in which a ready is high is
-served normally. A core reset does not touch the register-port handshake. An access that the
-core had finished is not repeated, and one that arrives during the reset waits without
-``cfg_ack`` until the core has left reset.
+accepted before it. Completions and responses transferred before the valids fall are true
+ones, and none follows for the rest. The readys rise within 10 edges of ``clk`` after ``rst_n``
+rises, and a beat offered in the first cycle in which a ready is high is served normally. A
+core reset does not touch the register-port handshake.
 
 A register-port reset alone ends any access in progress, and a write in progress may or may not
 have taken effect. ``cfg_ack`` is low once three edges of ``cfg_clk`` have passed since
 ``cfg_rst_n`` fell, although an access that the ``clk`` side had already finished can still
-raise it before then. The reset does not touch the core, its traffic or its registers. A request
-may be raised in any cycle after ``cfg_rst_n`` rises, and ``cfg_ack`` rises once both sides of
-the crossing have left reset.
+raise it before then. The reset does not touch the core, its traffic or its registers.
+
+What becomes of a register access that meets either reset, and how soon ``cfg_ack`` rises
+after each, is given in the interface notes (section Resets).
 
 The two resets may be asserted and released in any order and at any time. Once both have been
 released, the block behaves as after a power-up reset.

@@ -16,7 +16,8 @@ Ports
 All ports except the register port are synchronous to the rising edge of ``clk``. The register
 port is synchronous to ``cfg_clk``. Every input must meet the setup and hold of its clock. The
 update and drain inputs land in flip-flops, and every output leaves a flip-flop, except that the
-two output ready inputs steer logic directly (see `Handshakes`_).
+two output ready inputs steer logic directly (see `Handshakes`_). Either clock may stop in its
+low phase and start again. A register access then waits until both run.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +54,7 @@ two output ready inputs steer logic directly (see `Handshakes`_).
    * - ``rx_upd_tag``
      - in
      - 23
-     - returned with the completion
+     - returned with the completion and not otherwise used by the block, so tags may repeat
    * - ``rx_cpl_valid``
      - out
      - 1
@@ -326,12 +327,14 @@ line whose completion left before the drain was accepted. Whether the other upda
 line are included is free, whether they were accepted before or after the drain, but the
 included ones are always the first n. While completions are held back (``rx_cpl_ready`` low),
 a drain can be answered before an update of its line that was accepted before it, and with
-clear that update then starts the new block. When a clearing drain returns n, update n + 1 and the updates after it start a new block,
-with the first of them taking the empty-line rules.
+clear that update then starts the new block. When a clearing drain returns n, update n + 1 and
+the updates after it start a new block, with the first of them taking the empty-line rules. A
+response with count 65535 returns the line after some m >= 65535 of the updates, and with
+clear, update m + 1 starts the new block.
 
 A drain of a line that keeps getting updates is not delayed without bound. With
-``drn_rsp_ready`` and ``rx_cpl_ready`` high and no other drain waiting, the response is offered
-within 48 cycles of the drain's acceptance.
+``drn_rsp_ready`` and ``rx_cpl_ready`` high, and no older drain outstanding when it is accepted,
+the response is offered within 48 cycles of the drain's acceptance.
 
 Requests that meet
 ------------------
@@ -356,7 +359,8 @@ Requests that meet
    * - two drains
      - responses in acceptance order
    * - an update and a drain of one line accepted at the same edge
-     - the drain is taken as the older of the two
+     - the drain is taken as the older; whether its response includes the update is free, as
+       for any update accepted after it
    * - a ``SEED`` write and accepted updates
      - the new state starts between two updates; which two is free
    * - a register access and a core reset
@@ -366,7 +370,7 @@ Requests that meet
        issuing, the ingress buffer fills and ``rx_upd_ready`` falls; drains go on
    * - ``drn_rsp_ready`` low
      - responses wait in the block; when its two response entries are full, drains stop
-       issuing and ``drn_req_ready`` falls; updates go on
+       issuing and ``drn_req_ready`` falls; updates go on at the rates under `Throughput`_
 
 No completion or response is ever lost or offered twice.
 
@@ -386,11 +390,12 @@ the following cycle, so both outputs can transfer in every cycle.
 Throughput
 ----------
 
-The engine takes one update every cycle when updates are spread over the four banks. At the
-default ``INGRESS_DEPTH`` it accepts at least 0.99 updates a cycle over a long run of updates
-offered every cycle, for random lines and for lines in sequence, and at least 0.92 with one drain
-for every eight updates, at every depth from 2 to 6. Both figures hold with both output readys
-high.
+The engine takes one update every cycle when updates are spread over the four banks. The
+ingress buffer holds ``INGRESS_DEPTH`` + 4 updates. At the default ``INGRESS_DEPTH`` of 2 (six
+entries) the block accepts at least 0.99 updates a cycle over a long run of updates offered
+every cycle, for random lines and for lines in sequence. It accepts at least 0.92 with one
+drain, of any line, for every eight updates, and this also holds at ``INGRESS_DEPTH`` 3 to 6
+(7 to 10 entries). Both figures hold with both output readys high.
 
 Register port
 -------------
@@ -454,8 +459,10 @@ and any address not listed, reads 0 and ignores writes. Every access is acknowle
      - the OR of the line's status bits after every update since it was last cleared, bits
        [3:0] as in `Line state`_, upper bits 0
 
-A counter read returns a value taken in the ``clk`` domain while the access is done. It counts
-every event up to some edge in the access, so a read during traffic is only bounded, not exact.
+A counter or ``SEED`` read returns a value taken in the ``clk`` domain at some edge of the
+access. A counter holds every event up to that edge, and ``SEED`` returns W as it stood there,
+so a read during traffic is only bounded, not exact. A ``STATUS`` read raised after an update's
+completion has been offered includes that update's bits.
 
 Resets
 ------
@@ -482,27 +489,32 @@ Core reset
 
 ``rx_upd_ready`` and ``drn_req_ready`` are low within 4 edges of ``clk`` after ``rst_n`` falls and
 stay low until the logic behind them has left reset. ``rx_cpl_valid`` and ``drn_rsp_valid`` are
-low by the same time. A core reset discards every update and drain that was accepted before it,
-without a completion or response, so a testbench must expect none for them. A beat that is
-accepted while the ready is still high, before the reset reaches the port, is discarded in the
-same way. After ``rst_n`` rises, ``rx_upd_ready`` and ``drn_req_ready`` rise within 10 edges of
-``clk``, and a beat offered in the first cycle in which a ready is high is accepted and served
-normally.
+low by the same time. A core reset discards every update and drain that was accepted before it.
+Completions and responses transferred before the valids fall are true ones, and none follows
+for the rest, so a testbench must expect none for them. A beat that is accepted while the ready
+is still high, before the reset reaches the port, is discarded in the same way. After ``rst_n``
+rises, ``rx_upd_ready`` and ``drn_req_ready`` rise within 10 edges of ``clk``, and a beat offered
+in the first cycle in which a ready is high is accepted and served normally.
 
 A core reset does not touch the register-port handshake. An access that the core had finished
-before the reset is not repeated. An access that arrives while the core is in reset waits,
-without ``cfg_ack``, until the core leaves reset, and is then done on the reset registers.
+before the reset is not repeated. An access that the core is doing as ``rst_n`` falls is done
+once, either before the reset or after it on the reset registers. An access that arrives while
+the core is in reset waits, without ``cfg_ack``, until the core leaves reset, and is then done
+on the reset registers. Its ``cfg_ack`` rises within 8 ``cfg_clk`` cycles of ``rst_n`` rising.
 
 Register-port reset
 ^^^^^^^^^^^^^^^^^^^
 
 ``cfg_ack`` is low once three rising edges of ``cfg_clk`` have passed since ``cfg_rst_n`` fell,
 and stays low until the reset has been released. An access that the ``clk`` side had already
-finished can still raise it before then, with its read data. A register-port reset ends any access in progress;
-a write in progress may or may not have taken effect. It does not touch the core, its traffic or
-its registers. A request may be raised at any time after
-``cfg_rst_n`` rises, in the first cycle too. It is served normally, and ``cfg_ack`` rises once
-both sides of the crossing have left reset.
+finished can still raise it before then, with its read data. A register-port reset ends any
+access in progress, and a write in progress may or may not have taken effect. It does not touch
+the core, its traffic or its registers.
+
+A request may be raised at any time after ``cfg_rst_n`` rises, in the first cycle too, and a
+request raised or held during the reset is served once after it. ``cfg_ack`` rises within 8
+``cfg_clk`` cycles of the later of the request and the first ``cfg_clk`` edge after ``cfg_rst_n``
+rises.
 
 Both resets
 ^^^^^^^^^^^

@@ -200,7 +200,7 @@ line wait. An update is offered in every cycle and both output readys are high. 
 offered after every eighth accepted update, either to a random line or to the line of the
 update accepted last. Each run is 100,000 cycles after 1,000 cycles of warm-up, with seed 1.
 
-Updates accepted per cycle with ``INGRESS_DEPTH`` + 4 entries:
+Updates accepted per cycle with ``INGRESS_DEPTH`` + 4 entries, by ``INGRESS_DEPTH``:
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +262,7 @@ Updates accepted per cycle with ``INGRESS_DEPTH`` + 4 entries:
      - 0.504
      - 0.504
 
-With ``INGRESS_DEPTH`` entries alone:
+With ``INGRESS_DEPTH`` entries alone, by entry count:
 
 .. list-table::
    :header-rows: 1
@@ -317,17 +317,18 @@ With ``INGRESS_DEPTH`` entries alone:
      - 1.000
      - 1.000
 
-With the four further entries every target is met: 1.000 at depth 4 for random lines and for
-lines in sequence, and at least 0.976 with drains at every depth. Without them, depth 2 runs
-at 0.800 on lines in sequence and depth 4 at 0.981 on random lines, as the plan says, and
-drains to the line just updated pull depth 2 down to 0.747.
+With the four further entries every target is met: at least 0.998 at ``INGRESS_DEPTH`` 2 (six
+entries) for random lines and for lines in sequence, and at least 0.976 with drains at every
+``INGRESS_DEPTH`` from 2 to 6 (6 to 10 entries). Without them, a buffer of two entries runs at
+0.800 on lines in sequence and one of four at 0.981 on random lines, as the plan says, and
+drains to the line just updated pull a buffer of two entries down to 0.747.
 
-The longest wait from landing to issue grows with the depth. At depth 6 it is 26 cycles for
-an update and 26 for a drain, both with every update in one bank and drains to random lines
-of that bank. With random lines it is 24 and 26 cycles. The longest drain latency, from the accepting edge to the first edge at
-which ``drn_rsp_valid`` is high for a drain accepted with no other drain waiting, is 22
-cycles, against 48 in the interface notes (section Drains). This is the longest seen in these
-workloads, not a proven bound.
+The longest wait from landing to issue grows with the buffer. At ``INGRESS_DEPTH`` 6 it is 26
+cycles for an update and 26 for a drain, both with every update in one bank and drains to
+random lines of that bank. With random lines it is 24 and 26 cycles. The longest drain latency,
+from the accepting edge to the first edge at which ``drn_rsp_valid`` is high for a drain
+accepted with no other drain waiting, is 22 cycles, against 48 in the interface notes (section
+Drains). This is the longest seen in these workloads, not a proven bound.
 
 Findings
 --------
@@ -342,7 +343,7 @@ Findings
   for each older entry. A drain that follows an update of its own line issues five cycles
   after that update at the earliest, so the entries behind the drain lose five cycles
   (tests D5 and D6). Older updates of other banks also delay an update, one issue slot each.
-  The longest waits are 10 cycles in the model and 26 at depth 6 in the cycle count.
+  The longest waits are 10 cycles in the model and 26 at ``INGRESS_DEPTH`` 6 in the cycle count.
 - No counterexample was found to same-line order, forwarding from R4 and R5, the clear at the
   end of the drain's S2, the live flop sampled at the end of the update's S2, one access per
   bank and cycle, or the credits. A stall of either output never blocks the other kind of
@@ -369,7 +370,9 @@ the same reading, or the models change with it.
   cycles, so a drain issues five cycles after an update of its line at the earliest.
 - A completion entry is free for an entry when at least one is free, since at most one update
   issues in a cycle. The head of the drain queue is the oldest drain.
-- An update and a drain accepted at the same edge are ordered with the update older.
+- An update and a drain accepted at the same edge are ordered with the drain older, as the plan
+  states and the RTL does. The pipeline model and the cycle count still land the update first
+  at such an edge and take it as older, so they check the other order there.
 
 Directed tests
 --------------

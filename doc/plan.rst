@@ -127,10 +127,13 @@ Scheduler
 Ingress entries
 ^^^^^^^^^^^^^^^
 
-The ingress buffer has ``INGRESS_DEPTH`` + 4 entries. ``INGRESS_DEPTH`` (2 to 6) sets the size,
-and the four further entries keep enough updates in view that one of them can issue while
-another bank is written. With only ``INGRESS_DEPTH`` entries, depth 2 runs at 0.8 updates a
-cycle on lines in sequence and depth 4 at about 0.98 on random lines, below the targets.
+The ingress buffer has ``INGRESS_DEPTH`` + 4 entries of one update each. The requirement plans
+it at four updates and accepts two to six. The delivered ``INGRESS_DEPTH`` of 2 gives six
+entries, the top of that range, and it is the only setting inside it, since 3 to 6 give 7 to 10
+entries. ``INGRESS_DEPTH`` sets the size, and the four further entries keep enough updates in
+view that one of them can issue while another bank is written. A buffer of only two entries
+would run at 0.8 updates a cycle on lines in sequence, and one of four at about 0.98 on random
+lines, below the targets.
 
 ``rx_upd_ready`` for the next cycle is high when, after this cycle's landing and issue, at
 least one entry is free. An issued entry is freed at the end of its S2. The random state
@@ -191,9 +194,9 @@ cycles for the writes ahead of it. A drain issues five cycles after the last upd
 at the earliest. Each older candidate of its bank goes first, and each older update of another
 bank can take the issue slot, so the wait of an entry grows with the entries ahead of it. The
 pipeline model (three update entries, one drain entry) reaches 10 cycles for an update and for
-a drain, and the cycle count reaches 26 cycles at depth 6. An update waits at most 12 cycles
-in which ``rx_cpl_ready`` is high and a drain at most 18 in which ``drn_rsp_ready`` is high,
-whatever the other ready does.
+a drain, and the cycle count reaches 26 cycles at ``INGRESS_DEPTH`` 6 (ten entries). An update
+waits at most 12 cycles in which ``rx_cpl_ready`` is high and a drain at most 18 in which
+``drn_rsp_ready`` is high, whatever the other ready does.
 
 Throughput
 ^^^^^^^^^^
@@ -216,28 +219,29 @@ size most.
      - cells
      - flops
      - cell area
-   * - first synthesis, depth 4 (8 entries)
+   * - first synthesis, ``INGRESS_DEPTH`` 4 (8 entries)
      - 64,371
      - 9,955
      - 7,881 um2
-   * - depth 4 after the timing changes of the RTL
+   * - ``INGRESS_DEPTH`` 4 after the timing changes of the RTL
      - 65,926
      - 9,693
      - 8,070 um2
-   * - depth 2 (6 entries), the chosen setting
+   * - ``INGRESS_DEPTH`` 2 (6 entries), the chosen setting
      - 63,956
      - 8,999
      - 7,713 um2
-   * - depth 2 with the sliced capture selects (see RTL freeze)
+   * - ``INGRESS_DEPTH`` 2 with the sliced capture selects (see RTL freeze)
      - 61,880
      - 9,093
      - 7,672 um2
 
-Depth 2 comes nearest 48,000, and it still meets the throughput targets (99.88 updates per 100
-cycles, 98.38 with drains, from the testbench's workload). The requirement's 48,000 is an
-estimate. The planned size is set to 64,000 cells, the count of the first depth-2 synthesis,
-and the sign-off size check allows 1.5 times that. The flops of the current netlist fall to the
-units as follows, and the other 52,800 cells are their logic.
+``INGRESS_DEPTH`` 2 (six entries) comes nearest 48,000, and it still meets the throughput
+targets (99.88 updates per 100 cycles, 98.38 with drains, from the testbench's workload). The
+requirement's 48,000 is an estimate. The planned size is set to 64,000 cells, the count of the
+first synthesis at ``INGRESS_DEPTH`` 2, and the sign-off size check allows 1.5 times that. The
+flops of the current netlist fall to the units as follows, and the other 52,800 cells are their
+logic.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +268,8 @@ cells a flop. Nothing was added or removed to reach a size.
 Floorplan
 ---------
 
-The outline follows from the depth-2 synthesis: standard cells and macros over a core at 48%
-utilization, 2:3, the long edge west.
+The outline follows from the synthesis at ``INGRESS_DEPTH`` 2: standard cells and macros over a
+core at 48% utilization, 2:3, the long edge west.
 
 .. list-table::
    :header-rows: 1
@@ -379,8 +383,8 @@ uncertainty, so 1141 ps for logic in one stage. The macros have a typical view o
      - 2.465 ns
      - into or out of ``cfg_clk`` flops at the south edge
 
-After placement at depth 2 (ideal clocks, placement parasitics), every budget is met. The
-S4 loop is the worst path of the block, at +8.6 ps.
+After placement at ``INGRESS_DEPTH`` 2 (ideal clocks, placement parasitics), every budget is
+met. The S4 loop is the worst path of the block, at +8.6 ps.
 
 Clocks and resets
 -----------------
