@@ -28,10 +28,10 @@ or run that covers it. A run name such as ``test=workload`` is a run of the test
        timing of both ready inputs
    * - R2
      - A landing register ahead of the ingress buffer hides two beats from the scheduler, so
-       depth 2 accepts two beats in three cycles.
+       a buffer of two entries accepts two beats in three cycles.
      - high
      - No landing register. A beat lands in a free entry and can issue in the next cycle.
-     - pipeline model; ``test=workload`` figures; depth sweep
+     - pipeline model; ``test=workload`` figures; ``INGRESS_DEPTH`` sweep
    * - R3
      - Gap-3 forwarding took a register that already held the next update, so the update read
        another line's data.
@@ -77,7 +77,7 @@ or run that covers it. A run name such as ``test=workload`` is a run of the test
        at RTL freeze.
      - medium
      - The grid is derived with the bus track budget before RTL freeze (see S2).
-     - grid derivation in the plan; global route without overflow at depth 2 (C3, R3); M7
+     - grid derivation in the plan; global route without overflow at ``INGRESS_DEPTH`` 2 (C3, R3); M7
        rule frozen and checked by ``scripts/checks/m7_straps.tcl`` (F1); ``signoff`` ir
        stopped on F1 (net names), not yet measured
    * - R10
@@ -94,7 +94,7 @@ or run that covers it. A run name such as ``test=workload`` is a run of the test
      - medium
      - The 64x28 macros sit at the column ends in their column's orientation.
      - floorplan check (macro orientation, with a bad case that turns a 64x28); pin access
-       found for every macro pin at depth 4 and depth 2 (R1, R3)
+       found for every macro pin at ``INGRESS_DEPTH`` 4 and 2 (R1, R3)
    * - S1
      - The reset synchronizer's output falls asynchronously and reaches the acknowledge flop
        before a ``clk`` edge and the request flop after it, so the live core sees a new access
@@ -116,11 +116,11 @@ or run that covers it. A run name such as ``test=workload`` is a run of the test
        bends, 24 M7 shapes over 640 nm), so the bundles must become the landing points, and
        ``signoff`` ir has not measured the drop yet
    * - S3
-     - With only ``INGRESS_DEPTH`` entries, depth 2 on lines in sequence runs at four updates in
-       five cycles, and depth 4 on random lines at about 0.98.
+     - With only ``INGRESS_DEPTH`` entries, a buffer of two on lines in sequence runs at four
+       updates in five cycles, and one of four on random lines at about 0.98.
      - high
-     - The buffer has ``INGRESS_DEPTH`` + 4 entries, so at least five are in view at every depth.
-     - cycle-count model at depths 2 to 6; ``make depths`` on the RTL; ``test=workload``
+     - The buffer has ``INGRESS_DEPTH`` + 4 entries, six to ten at ``INGRESS_DEPTH`` 2 to 6.
+     - cycle-count model at ``INGRESS_DEPTH`` 2 to 6; ``make depths`` on the RTL; ``test=workload``
    * - S4
      - A drain waiting for a full response buffer blocks younger updates to its line, which fill
        the ingress buffer and stop all updates. An update waiting for a completion entry blocks

@@ -21,7 +21,7 @@ count is the detailed router's own violation count.
      - DRC
      - cells, area
    * - S1
-     - first RTL, depth 4
+     - first RTL, ``INGRESS_DEPTH`` 4
      - synthesis
      -
      -
@@ -48,7 +48,7 @@ count is the detailed router's own violation count.
      -
      - 65,329, 22,131 um2
    * - P3
-     - RTL of 08:10 (two adders a lane, payload select in S2), depth 4
+     - RTL of 08:10 (two adders a lane, payload select in S2), ``INGRESS_DEPTH`` 4
      - detailed placement
      - +0.11
      - 0
@@ -76,7 +76,7 @@ count is the detailed router's own violation count.
      - 72,425, 22,654 um2
 
    * - R1
-     - P3 (depth 4), clock trees and routing
+     - P3 (``INGRESS_DEPTH`` 4), clock trees and routing
      - detailed routing, 30 rounds, then stopped
      - 0.0 at global route
      -

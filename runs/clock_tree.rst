@@ -182,8 +182,8 @@ The netlist of C1 (written without taps and fill) was simulated with
 So the eight chains, the inverting scan flops and the lockup latch of chain 7 shift as
 stitched, after the tree and the hold buffers.
 
-R1, routing at depth 4
-----------------------
+R1, routing at ``INGRESS_DEPTH`` 4
+----------------------------------
 
 The clock trees and routing stages were first taken on P3, before the depth changed. With
 the layer adjustments opened on the vertical layers of the centre strip (M3 0.05, M5 and M7
@@ -229,8 +229,8 @@ After round 30 the 172 lay in one area, x = 90 to 130 um and y = 100 to 170 um, 
 of the centre strip and the pin edge of column A, on M3 to M6 (48 on M3, 40 on M6). The run
 was then stopped. From here on the routing stage stops after 15 rounds.
 
-R2 and R3, routing at depth 2 with two strip widths
----------------------------------------------------
+R2 and R3, routing at ``INGRESS_DEPTH`` 2 with two strip widths
+---------------------------------------------------------------
 
 R2 routed C3 as it stands, with the centre strip 29.8 um wide, in 15 rounds at 8 threads.
 R3 is the same flow with the strip at 38.0 um, taken from the west band (column A moves

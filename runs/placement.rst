@@ -1,8 +1,8 @@
 Placement runs
 ==============
 
-P1, first real RTL at depth 4
------------------------------
+P1, first real RTL at ``INGRESS_DEPTH`` 4
+-----------------------------------------
 
 Global placement in routability mode gave a worst slack of -1,508 ps and TNS of -916 ns. Two
 causes were found. The ``cfg_rst_n`` input delay (2.5 ns) was counted inside its one-period
@@ -59,9 +59,9 @@ steps the random state one cycle after a landing.
      - 0
      - S4 loop (``operand4_data`` to ``operand4_data``)
 
-P4, depth 2
------------
+P4, ``INGRESS_DEPTH`` 2
+-----------------------
 
-``INGRESS_DEPTH`` 2 is the setting nearest 48,000 cells (63,956 against 65,926 at depth 4).
+``INGRESS_DEPTH`` 2 is the setting nearest 48,000 cells (63,956 against 65,926 at ``INGRESS_DEPTH`` 4).
 Placed with the same scripts, setup is met with +8.6 ps, hold with +2.9 ps (ideal clocks),
 and every port budget is met. 50% utilization after repair, 8.9% SLVT.

@@ -32,10 +32,10 @@ Four more VDD M6 straps across each 64x28 row, and M5 at 1.35 um over the 64x28,
    * - and four more VDD M6 straps for each 64x28 row
      - 18.2 mV
      - 10.3 mV
-   * - and M5 at 1.35 um over the 64x28 (depth 4, P3)
+   * - and M5 at 1.35 um over the 64x28 (``INGRESS_DEPTH`` 4, P3)
      - 15.8 mV
      - 8.3 mV
-   * - the same grid at depth 2 (P4)
+   * - the same grid at ``INGRESS_DEPTH`` 2 (P4)
      - 15.4 mV (2.45%)
      - 10.7 mV (1.69%)
 

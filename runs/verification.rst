@@ -39,7 +39,7 @@ with a bounded-wait test behind a same-line stream in every bank.
      - 30 of 30
      - 20 of 20
 
-The bench's workload gives 99.88 updates per 100 cycles at depth 2 (the lower of random lines
+The bench's workload gives 99.88 updates per 100 cycles at ``INGRESS_DEPTH`` 2 (the lower of random lines
 and lines in sequence), 98.38 with one drain per eight updates, and a completion latency of 7
 cycles. The depth sweep (``make depths``, the bench built by Verilator at each depth):
 
