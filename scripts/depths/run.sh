@@ -11,7 +11,7 @@ models=$(python3 -c 'import tomllib; c = tomllib.load(open("signoff/mahseer_are.
 
 # Verilator sets parameters of the top only, so a copy of the bench takes the depth and passes
 # it on to the design.
-sed -e 's/^module mahseer_are_tb;/module mahseer_are_tb #(parameter int INGRESS_DEPTH = 4);/' \
+sed -e 's/^module mahseer_are_tb;/module mahseer_are_tb #(parameter int INGRESS_DEPTH = 2);/' \
     -e 's/^  mahseer_are dut (/  mahseer_are #(.INGRESS_DEPTH(INGRESS_DEPTH)) dut (/' \
     tb/mahseer_are_tb.sv > "$work/mahseer_are_tb.sv"
 if ! grep -q '^module mahseer_are_tb #(parameter int INGRESS_DEPTH' "$work/mahseer_are_tb.sv" ||
@@ -31,9 +31,10 @@ for depth in 2 3 4 5 6; do
     exit 2
   fi
 
-  # The 0.99 target holds at the default depth only, so the others run with depth_sweep.
+  # The 0.99 target is set for the delivered INGRESS_DEPTH of 2, so the others run with
+  # depth_sweep.
   sweep=+depth_sweep
-  [ $depth -eq 4 ] && sweep=
+  [ $depth -eq 2 ] && sweep=
   "$work/obj$depth/bench" +test=workload $sweep +period_ns=1.176 > "$work/run$depth.log" 2>&1
   rate=$(awk '/^FIGURE update_rate_pct/ {print $3}' "$work/run$depth.log")
   drains=$(awk '/^FIGURE update_rate_with_drains_pct/ {print $3}' "$work/run$depth.log")
