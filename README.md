@@ -67,7 +67,7 @@ final stage, GDS, the views, the sign-off runs and the own scripts at commits da
 | clock-tree slew, SDC limit | 80 ps at every pin of the trees | none over; worst 66.4 ps at SS (`clkbuf_0_clk/A`), 62.6 ps at TT, 62.1 ps at FF, both modes | own script, F12 | met |
 | signal slew and capacitance | Liberty's limits | none over; worst 302.5 ps at SS (`_067763_/A`), 287.9 ps at TT, 293.5 ps at FF; capacitance met; F9 had 3 pins over at SS before the Vt swaps | signoff electrical, F12 | met |
 | updates a cycle, random lines and lines in sequence | at least 0.99 | 0.9988 | signoff bench, F12 | met |
-| updates a cycle with one drain per eight updates | at least 0.92 | 0.9838 at `INGRESS_DEPTH` 2 (six entries, the delivered buffer); 0.9838 to 0.9985 at `INGRESS_DEPTH` 2 to 6 (6 to 10 entries) on commit be03372 | signoff bench, F12; `make depths` | met |
+| updates a cycle with one drain per eight updates | at least 0.92 | 0.9838 at `INGRESS_DEPTH` 2 (six entries, the delivered buffer); 0.9838 to 0.9985 at `INGRESS_DEPTH` 2 to 6 (6 to 10 entries), `make depths` at commit ef209f5 | signoff bench, F12; `make depths` | met |
 | update-to-completion latency without contention | at most 10 cycles | 7 cycles | signoff bench, F12 | met |
 | cells | about 48,000 in the requirements; 64,000 planned (see the plan, Size) | 61,868 synthesized; 67,481 placed and routed, 56,873 of them without buffers and ties (the size check's count) | signoff size, own check, F12 | met against the plan |
 | outline and utilization, 3:2 | 48% at the floorplan, die at most 45,350 um2 | die 174.96 x 259.20 um (45,350 um2), 47.9% at the floorplan, 51.9% in the final database | own check and signoff goals, F12 | met |
@@ -180,7 +180,7 @@ ASAP7 kit.
 | `make signoff` | everything from a clean checkout, then `signoff run` and the project's own scripts |
 | `make flow-picture flow-picture-routed` | the placed and routed pictures |
 | `make model` | the Murphi models and the cycle count (outside CI, about 9 minutes) |
-| `make depths` | the bench's throughput at every `INGRESS_DEPTH` from 2 to 6 (6 to 10 ingress entries) |
+| `make depths` | the bench's throughput at every `INGRESS_DEPTH` from 2 to 6 (6 to 10 ingress entries), with the 0.99 check at the delivered 2 and the 0.92 check at each |
 | `make fourstate` | the four-state reset check in Icarus, and its bad case |
 
 Stages run at `THREADS` threads (4 by default, as for every run). Detailed routing, the ECO's
