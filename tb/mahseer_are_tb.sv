@@ -2265,6 +2265,134 @@ module mahseer_are_tb;
     check_all_registers();
   endtask
 
+  // TEST: REGISTER-PORT RESET AT A READ
+
+  // An acknowledge can still rise after cfg_rst_n falls, for a read that the clk side has
+  // already done. Every edge with cfg_ack high must then show the register's value.
+  int cut_reads = 0;
+  int cut_reads_rising = 0;
+  int cut_reads_holding = 0;
+
+  // Unlike the master, this raises the request just after a rising edge of cfg_clk.
+  task automatic cfg_raise_read(logic [31:0] address, output real request_time);
+    @(posedge cfg_clk);
+    #(0.2);
+    cfg_hold_active = 1'b0;
+    cfg_access_open = 1'b1;
+    cfg_req = 1'b1;
+    cfg_write = 1'b0;
+    cfg_addr = address;
+    cfg_wdata = 32'h0;
+    request_time = $realtime;
+  endtask
+
+  task automatic cfg_read_rise(logic [31:0] address, output real rise);
+    real request_time;
+    cfg_raise_read(address, request_time);
+    do begin
+      @(posedge cfg_clk);
+      #(0.05);
+    end while (!cfg_ack && cfg_rise - request_time < 20.0 * cfg_period);
+    if (!cfg_ack) bench_fail("cfg_ack did not rise for a read with no reset");
+    rise = cfg_rise - request_time;
+    cfg_req = 1'b0;
+    while (cfg_ack) @(negedge cfg_clk);
+    cfg_access_open = 1'b0;
+  endtask
+
+  task automatic cfg_reset_at_read(logic [31:0] address, logic [31:0] expected, string name,
+                                   real offset);
+    real request_time;
+    real fall_time;
+    bit fallen;
+    bit released;
+    bit acked_before;
+    bit acked_after;
+    logic [31:0] value;
+    int result;
+    real ack_time;
+    fallen = 1'b0;
+    released = 1'b0;
+    acked_before = 1'b0;
+    acked_after = 1'b0;
+    fall_time = 0.0;
+    cfg_raise_read(address, request_time);
+
+    // The master lowers cfg_req at the fall.
+    fork
+      begin
+        #(offset);
+        set_cfg_reset(1'b0);
+        cfg_req = 1'b0;
+        cfg_access_open = 1'b0;
+        fall_time = $realtime - request_time;
+        fallen = 1'b1;
+        #(cfg_reset_minimum());
+        set_cfg_reset(1'b1);
+        released = 1'b1;
+      end
+      begin
+        int after;
+        after = 0;
+        while (!released) begin
+          @(posedge cfg_clk);
+          #(0.05);
+          if (fallen) after++;
+          if (cfg_ack && after == 0) acked_before = 1'b1;
+          if (cfg_ack && after > 0) acked_after = 1'b1;
+          if (cfg_ack && cfg_rdata != expected)
+            bench_fail({$sformatf("%0s read, cfg_rst_n fell %0.2f ns after cfg_req: ", name,
+                                  fall_time),
+                        $sformatf("cfg_rdata %h, not %h, with cfg_ack high at the cfg_clk edge ",
+                                  cfg_rdata, expected),
+                        $sformatf("%0.2f ns after cfg_req (edge %0d after the fall)",
+                                  cfg_rise - request_time, after)});
+        end
+      end
+    join
+    cut_reads++;
+    if (acked_after && !acked_before) cut_reads_rising++;
+    if (acked_after && acked_before) cut_reads_holding++;
+
+    // a normal read at once after the release
+    cfg_access(1'b0, address, 32'h0, value, result, 0, ack_time);
+    if (result != CFG_DONE)
+      bench_fail($sformatf("%0s read not done after a register-port reset %0.2f ns into a read",
+                           name, fall_time));
+    if (value != expected)
+      bench_fail($sformatf("%0s reads %h after a register-port reset %0.2f ns into a read, not %h",
+                           name, value, fall_time, expected));
+  endtask
+
+  task automatic test_cfg_reset_read();
+    logic [31:0] addresses [3];
+    logic [31:0] expected [3];
+    string names [3];
+    real rise;
+    int steps;
+
+    // UPDATES and SEED at known values
+    for (int i = 0; i < 5; i++) update_queue.push_back(typical_beat(8'(37 * i + 2), 5));
+    wait_quiet();
+    cfg_write_check(ADDR_SEED, 32'h6C07_8E3B);
+    addresses = '{ADDR_ID, ADDR_SEED, ADDR_UPDATES};
+    expected = '{ID_VALUE, model.w, 32'(model.updates_accepted)};
+    names = '{"ID", "SEED", "UPDATES"};
+
+    // The falls run from the request to two cycles past the edge at which cfg_ack of an uncut
+    // read rises, 0.2 ns apart. Each register is offset by a third of the step.
+    cfg_read_rise(ADDR_ID, rise);
+    steps = int'((rise + 2.0 * cfg_period) / 0.2);
+    for (int step = 1; step <= steps; step++) begin
+      for (int r = 0; r < 3; r++)
+        cfg_reset_at_read(addresses[r], expected[r], names[r],
+                          0.2 * real'(step) + 0.067 * real'(r));
+    end
+    $display("cfg_reset_read: uncut read acknowledged %0.2f ns after the request", rise);
+    $display("cfg_reset_read: %0d reads cut, cfg_ack rising after the fall in %0d, high across it in %0d",
+             cut_reads, cut_reads_rising, cut_reads_holding);
+  endtask
+
   // TEST: BOTH RESETS
 
   task automatic random_start_state();
@@ -2519,8 +2647,12 @@ module mahseer_are_tb;
       "drain": test_drain();
       "registers": test_registers();
       "reset_core": test_reset_core();
-      "reset_cfg": test_reset_cfg();
+      "reset_cfg": begin
+        test_reset_cfg();
+        test_cfg_reset_read();
+      end
       "reset_both": test_reset_both();
+      "cfg_reset_read": test_cfg_reset_read();
       "random": test_random();
       default: bench_fail($sformatf("unknown test %0s", test_name));
     endcase
@@ -2536,6 +2668,8 @@ module mahseer_are_tb;
       "count": limit_ns = 150000.0;
       "random": limit_ns = 200000.0;
       "registers": limit_ns = 120000.0;
+      "reset_cfg": limit_ns = 180000.0;
+      "cfg_reset_read": limit_ns = 120000.0;
       default: limit_ns = 60000.0;
     endcase
     #(limit_ns);
