@@ -507,9 +507,10 @@ Register-port reset
 
 ``cfg_ack`` is low once three rising edges of ``cfg_clk`` have passed since ``cfg_rst_n`` fell,
 and stays low until the reset has been released. An access that the ``clk`` side had already
-finished can still raise it before then, with its read data. A register-port reset ends any
-access in progress, and a write in progress may or may not have taken effect. It does not touch
-the core, its traffic or its registers.
+finished can still raise it before then, with its read data. ``cfg_rdata`` is 0 from the fourth
+rising edge of ``cfg_clk`` after the fall until the next access is acknowledged. A
+register-port reset ends any access in progress, and a write in progress may or may not have
+taken effect. It does not touch the core, its traffic or its registers.
 
 A request may be raised at any time after ``cfg_rst_n`` rises, in the first cycle too, and a
 request raised or held during the reset is served once after it. ``cfg_ack`` rises within 8

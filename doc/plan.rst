@@ -321,7 +321,8 @@ frozen with it, in the table below. Two RTL changes have been made since.
   for each 32-bit slice of the line and one for the metadata, loaded in the same cycle as
   ``stage2_line`` from the scheduler's issue. The function is unchanged, and the bench,
   coverage, mutants and equivalence were run again on it.
-- Read data register without reset. The bench's case ``cfg_reset_read`` failed: with
+- Read data register without reset. The bench's register-port reset test (``test=reset_cfg``,
+  its part ``cfg_reset_read``) failed: with
   ``cfg_rst_n`` falling in the last two ``cfg_clk`` cycles before ``cfg_ack`` of a read,
   ``cfg_ack`` rose with ``cfg_rdata`` 0, or rose with the read value and turned to 0 while still
   high. The ``clk`` side cleared ``read_data`` four ``clk`` edges after the fall, while the

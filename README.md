@@ -122,7 +122,7 @@ from a database that is not signed off.
 
 The RTL was frozen at commit be03372. Two changes followed (plan, RTL freeze). For a reason
 from F1's slack report, the accumulator registers its own one-hot bank select and forwarding
-selects, one copy for each 32-bit slice. For the bench case `cfg_reset_read`, which failed, the
+selects, one copy for each 32-bit slice. For the bench's register-port reset test (`test=reset_cfg`), which failed, the
 register port's read data register has no reset, so that a register-port reset during a read
 cannot clear the data that a rising `cfg_ack` carries. The outline is frozen: a die of 174.96 x 259.20 um and a core
 of 170.64 x 254.88 um (2.16 um margin). The M7 rule that the top level continues: tracks at
