@@ -31,6 +31,32 @@ set setup [worst_slack slow max]
 set hold [expr {min([worst_slack slow min], [worst_slack fast min])}]
 step_done parasitics
 
+# LONG-WIRE CLOCK BUFFERS
+# The tree builder's clock-net repair drops its long-wire buffers (wire*) at
+# the driving end of the net. In run F14 one drove three branch buffers up
+# to 170 um away, and the farthest read 134 ps at SS against the 80 ps
+# limit on the tree stage's estimates. Each such buffer with a load over
+# 75 ps on the extracted wires moves, after the repair, halfway between its
+# input's driver and the centre of its loads. On the tree stage's estimates
+# that took F14's net to 65 ps, with its loads' arrivals 6 ps earlier.
+set slow_repeaters {}
+foreach net [clock_nets] {
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+  }
+  if {$driver eq "" || ![string match wire* [$driver getName]] || $worst <= 75.0} continue
+  lappend slow_repeaters $driver
+  puts [format "long-wire clock buffer %s: worst load %.1f ps" [$driver getName] $worst]
+}
+puts "long-wire clock buffers: [llength $slow_repeaters] to move"
+
 # ROUTING FAULTS
 # The routing stage stops after 15 rounds. Signal nets left in its last
 # report call for a new route even when timing is met.
@@ -51,7 +77,7 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 puts "routing faults: [dict size $faults] signal nets named in $report"
 
-if {$setup >= 0 && $hold >= 0 && [dict size $faults] == 0} {
+if {$setup >= 0 && $hold >= 0 && [dict size $faults] == 0 && [llength $slow_repeaters] == 0} {
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
   file copy -force $spef [file rootname $::env(STAGE_OUTPUT)].spef
   exit
@@ -221,6 +247,27 @@ foreach net [clock_nets] {
   }
 }
 puts "clock leaves: $leaves_cut leaf nets over 50 um cut, $leaf_copies leaf buffer copies"
+
+foreach repeater $slow_repeaters {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$repeater findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach iterm [[[$repeater findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] input_x input_y
+    }
+  }
+  set x [expr {round(([tcl::mathop::+ {*}$xs] / double([llength $xs]) + $input_x) / 2.0)}]
+  set y [expr {round(([tcl::mathop::+ {*}$ys] / double([llength $ys]) + $input_y) / 2.0)}]
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  puts [format "long-wire clock buffer %s moved to %.2f %.2f um" [$repeater getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 
 # LEGALIZE
 # Only new and resized cells move. With every cell free, legalization moved
