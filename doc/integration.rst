@@ -347,6 +347,11 @@ and listed in its pending list with their figures and causes:
   and the kit's deck one M2 corner-spacing error there. The GDS is therefore not clean, and the
   shorted nets (among them four select nets of the capture mux and four SRAM read-data bits)
   make the silicon function differ from the netlist.
+- Release 1.1's register port can raise ``cfg_ack`` for a read with ``cfg_rdata`` 0, or turn
+  ``cfg_rdata`` to 0 while ``cfg_ack`` is still high, when ``cfg_rst_n`` falls in the last two
+  ``cfg_clk`` cycles before the acknowledge. A top level that asserts ``cfg_rst_n`` alone must
+  discard a read that meets it. The present RTL mends this (the read data register has no
+  reset), and its layout, run F14, has not been finished.
 
 Timing meets at every corner and in both modes. Setup is +6.8 ps at SS, and every output meets
 its budget; the input paths were not read out on their own. Hold is +11.8, +10.2 and

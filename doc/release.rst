@@ -124,6 +124,17 @@ Not done for this release:
 - The kit's DRC ran on the 94 of 468 windows that sign-off samples.
 - Hold buffers: 2,538, above the figure of about 2,000 that the closure aims at.
 
+Found after the release
+-----------------------
+
+A register-port reset in the last two ``cfg_clk`` cycles before the acknowledge of a read can
+raise ``cfg_ack`` with ``cfg_rdata`` 0, or turn ``cfg_rdata`` to 0 while ``cfg_ack`` is still
+high: the ``clk`` side cleared the read data while the acknowledge was still in its
+synchronizer. The bench's register-port reset test now covers it and fails on release 1.1's
+RTL. The RTL since (plan, RTL freeze) has no reset on the read data register. That RTL is being
+laid out again (run F14), and until a release comes from it, a top level that asserts
+``cfg_rst_n`` alone must discard a read that meets the reset.
+
 Views
 -----
 

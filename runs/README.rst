@@ -557,6 +557,17 @@ count is the detailed router's own violation count.
      -
      - 7 (47 after pass 15)
      -
+   * - F14
+     - the present RTL (read data register without reset, commit 3952f97): ``make signoff
+       VIEW_RUN=F14`` from an empty build folder; stopped in the global route's timing repair by
+       the end of the working session
+     - global route (repair)
+     - -183.4 (before repair)
+     -
+     - -30.0 (before repair)
+     - 0
+     -
+     - 62,039 synthesized
 
 Records:
 
@@ -574,7 +585,7 @@ Records:
   area, C12 with the ECO's reroute through sign-off (F9, F9f), the routes with held wires
   (H1 to H3, D1, D2), the Vt swaps through sign-off (F10), the hold swaps (F11, F12), the
   clean rebuild's first part (R1), the hold buffers that the routed timing does not need
-  (HS1) and the ECO's route in 25 passes (F13)
+  (HS1), the ECO's route in 25 passes (F13) and the present RTL's layout so far (F14)
 - ``f6_route.txt``: excerpts of F6's routing log and clock-slew figures
 - ``f8_route.txt``: excerpts of F8's routing, extraction and ECO repair, and its clock-slew
   figures
