@@ -454,7 +454,14 @@ The global-route stage repairs timing on wire values fitted to the extraction of
 routed run (``flow/wire_rc.tcl``), not on the platform's, which read global route about
 100 ps better than the extracted wires; the ECO stage repairs what is left on the extracted
 wires themselves and routes every signal net again, in up to 25 router passes (the routing
-stage takes 15). The last few picoseconds of setup and slew
+stage takes 15). The repairs before routing buy hold against clock arrivals that their
+estimates put about 60 ps later than extraction does, so some hold buffers are not needed once
+the design is routed. Before its repair, the ECO stage removes the hold buffers that the hold
+trim (``flow/hold_trim.sh``) lists: each keeps 5 ps of hold less its own delay on its worst
+path at SS and FF in both modes, and removed together in STA they put no endpoint newly under
+5 ps in functional mode (none under 0 ps, when the rounds that leave out buffers behind such
+endpoints can leave out no more) and none newly under 0 ps in shift mode. The ECO's hold repair
+then lifts what is left to 5 ps. The last few picoseconds of setup and slew
 are then taken by swapping LVT gates for their SLVT twins, which share outline and pins, so no
 wire moves. The last few picoseconds of hold at FF are taken the same way in the other
 direction: a gate on the short path, or its launch register, goes one Vt slower (SLVT to LVT,

@@ -77,7 +77,26 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 puts "routing faults: [dict size $faults] signal nets named in $report"
 
-if {$setup >= 0 && $hold >= 0 && [dict size $faults] == 0 && [llength $slow_repeaters] == 0} {
+# HOLD TRIM LIST
+# The hold buffers that the hold trim stage (flow/hold_trim.sh) found the
+# routed timing not to need; they are removed below.
+if {![info exists ::env(HOLD_TRIM)] || ![file readable $::env(HOLD_TRIM)]} {
+  utl::error FLW 602 "No list of the hold trim stage (HOLD_TRIM)."
+}
+set trim_names {}
+set handle [open $::env(HOLD_TRIM)]
+foreach name [split [read $handle] "\n"] {
+  if {$name ne ""} { lappend trim_names $name }
+}
+close $handle
+foreach name $trim_names {
+  if {![regexp {^hold[0-9]+$} $name] || [$block findInst $name] eq "NULL"} {
+    utl::error FLW 603 "Hold trim: $name is not a hold buffer of $::env(STAGE_INPUT)."
+  }
+}
+puts "hold trim: [llength $trim_names] hold buffers listed in $::env(HOLD_TRIM)"
+
+if {$setup >= 0 && $hold >= 0 && [dict size $faults] == 0 && [llength $slow_repeaters] == 0 && [llength $trim_names] == 0} {
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
   file copy -force $spef [file rootname $::env(STAGE_OUTPUT)].spef
   exit
@@ -97,6 +116,38 @@ set pins_before [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set pins_before [$net getName] [net_pins $net]
+}
+
+# HOLD TRIM
+# The listed hold buffers go first, ahead of the repair, which then mends
+# whatever their removal leaves. Their joined nets count as touched below,
+# since their pins changed. This session has searched no path -through the
+# buffers, which would make the resizer refuse them (RSZ-0097). The cells go
+# in as separate arguments: remove_buffers hands its arguments to get_cells,
+# and one argument holding a collection of many cells matched nothing, so it
+# removed every buffer of the design, the clock trees' among them (probe
+# HS1). So the stage also fails when any cell that was not listed went.
+# Their outlines are kept, so that the cells beside them count as
+# neighbours below.
+set trimmed_boxes {}
+if {[llength $trim_names] > 0} {
+  foreach name $trim_names {
+    set box [[$block findInst $name] getBBox]
+    lappend trimmed_boxes [list [$box xMin] [$box yMin] [$box xMax]]
+  }
+  set count_before [llength [$block getInsts]]
+  remove_buffers {*}[get_cells $trim_names]
+  set gone [expr {$count_before - [llength [$block getInsts]]}]
+  set trimmed 0
+  foreach name $trim_names {
+    if {[$block findInst $name] eq "NULL"} { incr trimmed }
+  }
+  if {$gone != $trimmed} {
+    utl::error FLW 604 "Hold trim: $gone cells went, $trimmed of them listed."
+  }
+  puts "hold trim: $trimmed of [llength $trim_names] listed hold buffers removed"
+  report_figures "hold trim"
+  step_done "hold trim"
 }
 
 # SLEW
@@ -340,10 +391,10 @@ puts "ECO: [dict size $touched] signal nets touched"
 
 # NEIGHBOURS
 # The router chooses a pin's access point with its neighbours in the row, so
-# a new, resized or moved cell can change the access of the cells beside it,
-# and a kept wire would then end where the pin is no longer reached. The
-# nets of every cell in the same row within 0.5 um of such a cell are routed
-# again too. In run F5 the repair changed the access points of 136 pins
+# a new, resized, moved or removed cell can change the access of the cells
+# beside it, and a kept wire would then end where the pin is no longer
+# reached. The nets of every cell in the same row within 0.5 um of such a
+# cell are routed again too. In run F5 the repair changed the access points of 136 pins
 # (compared from the database before and after it), all on nets that this
 # list holds.
 set eco_insts $changed_insts
@@ -359,14 +410,19 @@ foreach inst [$block getInsts] {
     dict lappend rows "[$box yMin],$b" $inst
   }
 }
-set neighbours [dict create]
+set eco_boxes $trimmed_boxes
 foreach inst $eco_insts {
   set box [$inst getBBox]
-  set low [expr {[$box xMin] - $margin}]
-  set high [expr {[$box xMax] + $margin}]
+  lappend eco_boxes [list [$box xMin] [$box yMin] [$box xMax]]
+}
+set neighbours [dict create]
+foreach eco_box $eco_boxes {
+  lassign $eco_box x_min y_min x_max
+  set low [expr {$x_min - $margin}]
+  set high [expr {$x_max + $margin}]
   for {set b [expr {$low / $bucket}]} {$b <= $high / $bucket} {incr b} {
-    if {![dict exists $rows "[$box yMin],$b"]} continue
-    foreach other [dict get $rows "[$box yMin],$b"] {
+    if {![dict exists $rows "$y_min,$b"]} continue
+    foreach other [dict get $rows "$y_min,$b"] {
       set other_box [$other getBBox]
       if {[$other_box xMax] < $low || [$other_box xMin] > $high} continue
       dict set neighbours [$other getName] $other
@@ -381,7 +437,7 @@ dict for {name inst} $neighbours {
     dict set touched [$net getName] $net
   }
 }
-puts "ECO: [dict size $touched] signal nets touched with the nets of [dict size $neighbours] cells beside the [llength $eco_insts] changed ones ($before_neighbours before)"
+puts "ECO: [dict size $touched] signal nets touched with the nets of [dict size $neighbours] cells beside the [llength $eco_insts] changed ones and [llength $trimmed_boxes] removed hold buffers ($before_neighbours before)"
 
 # GUIDES
 global_route -end_incremental

@@ -40,10 +40,25 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/4_1_cts.odb $(call src,flow/global_route
 $(BUILD)/5_2_detail_route.odb: $(BUILD)/5_1_global_route.odb $(call src,flow/detail_route.tcl) $(BACKEND_COMMON)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_2_detail_route.log flow/detail_route.tcl
 
-# The ECO is two stages: the repair, which lists beside its database the
-# nets to route again, and the route.
-$(BUILD)/5_3_eco_repair.odb: $(BUILD)/5_2_detail_route.odb $(call src,flow/eco.tcl flow/eco_procs.tcl flow/wire_rc.tcl) $(BACKEND_COMMON)
-	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_3_eco_repair.log flow/eco.tcl
+# The hold trim lists the hold buffers that the routed timing does not
+# need, searching in sessions of one thread, HOLD_PARTS for each mode side
+# by side (flow/hold_trim.sh). Its list does not depend on the count.
+HOLD_PARTS = 6
+$(BUILD)/5_2_hold_trim.txt: $(BUILD)/5_2_detail_route.odb $(call src,flow/hold_trim.sh flow/hold_surplus.tcl flow/hold_surplus.py flow/hold_removal.tcl flow/rvt.tcl $(SHIFT_SDC)) $(BACKEND_COMMON)
+	PLATFORM_DIR=$(TECH) DONT_USE_CELLS="$(DONT_USE)" HOLD_PARTS=$(HOLD_PARTS) \
+		sh flow/hold_trim.sh $< $@ $(BUILD)/hold_trim > $(BUILD)/logs/5_2_hold_trim.log 2>&1 || { tail -20 $(BUILD)/logs/5_2_hold_trim.log; exit 1; }
+	@cat $(BUILD)/hold_trim/summary.txt
+
+# The join's and the driver's own failures on bad input (CI).
+.PHONY: hold-trim-cases
+hold-trim-cases:
+	sh tests/cases/hold_trim/run.sh
+
+# The ECO is two stages: the repair, which first removes the hold trim's
+# buffers and lists beside its database the nets to route again, and the
+# route.
+$(BUILD)/5_3_eco_repair.odb: $(BUILD)/5_2_detail_route.odb $(BUILD)/5_2_hold_trim.txt $(call src,flow/eco.tcl flow/eco_procs.tcl flow/wire_rc.tcl) $(BACKEND_COMMON)
+	HOLD_TRIM=$(BUILD)/5_2_hold_trim.txt STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_3_eco_repair.log flow/eco.tcl
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco_repair.odb $(call src,flow/eco_route.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_3_eco.log flow/eco_route.tcl

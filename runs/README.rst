@@ -559,15 +559,27 @@ count is the detailed router's own violation count.
      -
    * - F14
      - the present RTL (read data register without reset, commit 3952f97): ``make signoff
-       VIEW_RUN=F14`` from an empty build folder; stopped in the global route's timing repair by
-       the end of the working session
-     - global route (repair)
-     - -183.4 (before repair)
+       VIEW_RUN=F14`` from an empty build folder; global route repaired (3 h 56 min), detailed
+       routing going on from it at commit 2e43e6a, then the hold trim and the ECO
+     - detailed route (running)
+     - -18.1 (global route)
      -
-     - -30.0 (before repair)
+     - +5.1 (global route)
      - 0
      -
-     - 62,039 synthesized
+     - 62,039 synthesized, 22,624 um2 at global route
+   * - HT1
+     - trial of the hold trim stage's driver on F14's global-route database, with the global
+       route's estimate written as SPEF in place of an extraction: 2,723 hold buffers, 470
+       listed in round 1 (hold -85.3 ps at FF), 210 in round 2 (+1.1 ps at FF, 3 endpoints
+       newly under 5 ps), taken in round 3; shift mode unchanged
+     - trial
+     - -9.3
+     -
+     - +1.1 (FF, 210 removed)
+     -
+     -
+     - 2,723 hold buffers
 
 Records:
 
@@ -585,7 +597,8 @@ Records:
   area, C12 with the ECO's reroute through sign-off (F9, F9f), the routes with held wires
   (H1 to H3, D1, D2), the Vt swaps through sign-off (F10), the hold swaps (F11, F12), the
   clean rebuild's first part (R1), the hold buffers that the routed timing does not need
-  (HS1), the ECO's route in 25 passes (F13) and the present RTL's layout so far (F14)
+  (HS1), the ECO's route in 25 passes (F13), the present RTL's layout so far (F14) and the hold
+  trim stage with its trial (HT1)
 - ``f6_route.txt``: excerpts of F6's routing log and clock-slew figures
 - ``f8_route.txt``: excerpts of F8's routing, extraction and ECO repair, and its clock-slew
   figures

@@ -7,7 +7,7 @@ results=$logs/steps
 
 # STEPS
 # In the order of the report. A step without a result counts as failed.
-steps=(technology sources coverage mutants fourstate placement flow_checks verdict_cases floorplan_cases early)
+steps=(technology sources coverage mutants fourstate placement flow_checks verdict_cases floorplan_cases hold_trim_cases early)
 declare -A titles=(
     [technology]="reduced seven-layer technology"
     [sources]="signoff lock, design, bench"
@@ -18,6 +18,7 @@ declare -A titles=(
     [flow_checks]="flow checks of the placed database, floorplan and scan targets"
     [verdict_cases]="flow verdict fails on its planted faults"
     [floorplan_cases]="floorplan check fails on its bad cases"
+    [hold_trim_cases]="hold trim's join and driver fail on their bad cases"
     [early]="signoff early on the placed database"
 )
 
@@ -94,6 +95,7 @@ step sources signoff_verdict $logs/signoff-sources -j 2 --only lock,design,bench
 step coverage signoff_verdict $logs/signoff-coverage -j 2 --only coverage &
 step mutants signoff_verdict $logs/signoff-mutants -j 4 --only mutants &
 step fourstate make fourstate &
+step hold_trim_cases make hold-trim-cases &
 flow_branch &
 wait
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compares two files of scripts/probes/hold_surplus.tcl for the same mode:
+"""Compares two files of flow/hold_surplus.tcl for the same mode:
 an earlier stage's (EARLY, for example the global-route stage on its own
 estimate) and a later one's (LATE, for example the routed database on its
 extraction). For the hold buffers in both, it gives the median change, late

@@ -1,55 +1,61 @@
-# Usage: env FLOW_BUILD=... PLATFORM_DIR=... DONT_USE_CELLS=... FUNC_SDC=constraints/func.sdc
-#        STAGE_INPUT=<routed .odb with its .spef beside it> PROBE_OUT=<file>
-#        openroad -threads 2 -no_init -exit scripts/probes/hold_surplus.tcl
-# Probe, not a check: how much hold each hold buffer buys that the routed
-# timing does not need. For every hold buffer (an instance named hold<N>,
-# as the resizer's hold repair names them) it writes one line:
+# Stage helper of the hold trim (flow/hold_trim.sh), in a session of its
+# own: how much hold each hold buffer buys that the routed timing does not
+# need. For every hold buffer (an instance named hold<N>, as the resizer's
+# hold repair names them) it writes one line:
 #   name  driver  slack_SS  delay_SS  slack_FF  delay_FF
 #   start_FF  end_FF  start_arrival_FF  arrival_FF  required_FF
 # where slack is the worst hold slack through the buffer's output at the
 # corner, delay the buffer's own input-to-output delay on that worst path,
 # and driver the hold buffer that drives its input, or "-". The slacks are
-# the mode's (FUNC_SDC); run it once per mode and join the files with
-# scripts/probes/hold_surplus.py. A buffer whose slack exceeds its delay at
-# every corner and mode could go without a hold miss, if no other buffer
-# on its paths went too; the join says how it treats chains.
+# the mode's (FUNC_SDC); the stage runs it once per mode and joins the files
+# with flow/hold_surplus.py. A buffer whose slack exceeds its delay at every
+# corner and mode could go without a hold miss, if no other buffer on its
+# paths went too; the join says how it treats chains.
+# Environment: STAGE_INPUT (routed database), HOLD_SPEF (its extraction;
+# by default the .spef beside it), HOLD_OUT (the file to write), and
+# HOLD_PART and HOLD_PARTS: the session takes the buffers whose position in
+# the database's instance list, counted over hold buffers only, is
+# HOLD_PART modulo HOLD_PARTS, so that the stage can run parts side by side.
+# The searches here run -through each buffer's output, which leaves its pins
+# constrained, so that the resizer would then refuse to remove the buffer
+# (RSZ-0097): this session removes nothing.
 source flow/corners.tcl
 source flow/rvt.tcl
 
-foreach name {STAGE_INPUT PROBE_OUT} {
+foreach name {STAGE_INPUT HOLD_OUT HOLD_PART HOLD_PARTS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL hold_surplus: $name is not set"
     exit 1
   }
 }
 # PARASITICS
-# The extraction beside the database, or with PROBE_PARASITICS=estimate the
-# global-route stage's own estimate on its fitted wire values.
-if {[info exists ::env(PROBE_PARASITICS)] && $::env(PROBE_PARASITICS) eq "estimate"} {
-  if {![grt::have_routes]} {
-    puts "FAIL hold_surplus: $::env(STAGE_INPUT) has no global routes to estimate on"
-    exit 1
-  }
-  source flow/wire_rc.tcl
-  estimate_parasitics -global_routing
-  read_constraints {estimate_parasitics -global_routing}
-  set parasitics "global-route estimate"
+if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
+  set spef $::env(HOLD_SPEF)
 } else {
   set spef [file rootname $::env(STAGE_INPUT)].spef
-  if {![file readable $spef]} {
-    puts "FAIL hold_surplus: cannot read $spef"
-    exit 1
-  }
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-  read_constraints "read_spef -corner slow $spef; read_spef -corner fast $spef"
-  set parasitics $spef
+}
+if {![file readable $spef]} {
+  puts "FAIL hold_surplus: cannot read $spef"
+  exit 1
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+read_constraints "read_spef -corner slow $spef; read_spef -corner fast $spef"
+set parasitics $spef
+set part $::env(HOLD_PART)
+set parts $::env(HOLD_PARTS)
+if {![string is integer -strict $part] || ![string is integer -strict $parts] || $parts < 1 || $part < 0 || $part >= $parts} {
+  puts "FAIL hold_surplus: part $part of $parts"
+  exit 1
 }
 
 set block [ord::get_db_block]
 set buffers {}
+set position 0
 foreach inst [$block getInsts] {
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} { lappend buffers $inst }
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+  if {$position % $parts == $part} { lappend buffers $inst }
+  incr position
 }
 if {[llength $buffers] == 0} {
   puts "FAIL hold_surplus: no hold buffer in $::env(STAGE_INPUT)"
@@ -99,8 +105,8 @@ proc through {inst corner} {
     [format %.2f [expr {$arrival - $slack}]]]
 }
 
-set handle [open $::env(PROBE_OUT) w]
-puts $handle "# Written by scripts/probes/hold_surplus.tcl from $::env(STAGE_INPUT), parasitics $parasitics, constraints $::env(FUNC_SDC)"
+set handle [open $::env(HOLD_OUT) w]
+puts $handle "# Written by flow/hold_surplus.tcl from $::env(STAGE_INPUT), parasitics $parasitics, constraints $::env(FUNC_SDC), part $part of $parts"
 puts $handle "# name driver slack_SS delay_SS slack_FF delay_FF start_FF end_FF start_arrival_FF arrival_FF required_FF (ps)"
 set done 0
 foreach inst $buffers {
@@ -122,4 +128,4 @@ foreach inst $buffers {
   if {$done % 250 == 0} { puts "hold_surplus: $done of [llength $buffers]" }
 }
 close $handle
-puts "hold_surplus: $done hold buffers written to $::env(PROBE_OUT)"
+puts "hold_surplus: $done hold buffers written to $::env(HOLD_OUT)"

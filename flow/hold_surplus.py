@@ -1,19 +1,21 @@
 #!/usr/bin/env python3
-"""Joins the files of scripts/probes/hold_surplus.tcl (one per mode) and says
-how many hold buffers the routed timing does not need.
+"""Joins the files of flow/hold_surplus.tcl (one per mode) and says how many
+hold buffers the routed timing does not need. Part of the hold trim
+(flow/hold_trim.sh); it ran first as a probe on run F12 (HS1).
 
 Usage: hold_surplus.py TREE_MAX GRT_MAX FILE [FILE ...] [--list OUT] [--failing ENDS ...]
 
 With --list it writes to OUT the buffers whose own spare slack (slack less
 delay, worst corner and mode) is at least 5 ps, most first, one name a
-line, for scripts/probes/hold_removal.tcl. Each --failing file (that
-probe's PROBE_ENDS) names endpoints that failed when a list was removed;
+line, for flow/hold_removal.tcl. Each --failing file (that script's
+HOLD_ENDS) names endpoints that failed when a list was removed;
 buffers whose worst path in the first FILE ends at one of them are left
 out of the list.
 
 TREE_MAX and GRT_MAX are the highest hold<N> index in the tree stage's and
 the global-route stage's databases; the resizer numbers new cells upward, so
-a buffer's index tells the stage that inserted it.
+a buffer's index tells the stage that inserted it. Either may be "-" when
+not known; the counts by stage are then left out.
 
 A buffer is surplus at a margin M when, at every corner of every mode with a
 hold path through it, its worst slack less its own delay is at least M.
@@ -74,6 +76,8 @@ def read(paths):
 
 
 def stage(name, tree_max, grt_max):
+    if tree_max is None or grt_max is None:
+        return "unknown"
     index = int(name[4:])
     if index <= tree_max:
         return "tree"
@@ -150,7 +154,10 @@ def main():
         del args[at:at + 2]
     if len(args) < 3:
         fail("usage: hold_surplus.py TREE_MAX GRT_MAX FILE [FILE ...] [--list OUT] [--failing ENDS ...]")
-    tree_max, grt_max = int(args[0]), int(args[1])
+    try:
+        tree_max, grt_max = [None if a == "-" else int(a) for a in args[:2]]
+    except ValueError:
+        fail(f"TREE_MAX and GRT_MAX must be numbers or -, not {args[0]} {args[1]}")
     buffers = read(args[2:])
     groups = chains(buffers)
     by_stage = defaultdict(int)
@@ -158,7 +165,8 @@ def main():
         by_stage[stage(name, tree_max, grt_max)] += 1
     print(f"hold buffers: {len(buffers)} in {len(groups)} chains or singles "
           f"({len([g for g in groups if len(g) > 1])} chains of two or more)")
-    print("by stage: " + ", ".join(f"{s} {by_stage[s]}" for s in ("tree", "global route", "ECO")))
+    if tree_max is not None and grt_max is not None:
+        print("by stage: " + ", ".join(f"{s} {by_stage[s]}" for s in ("tree", "global route", "ECO")))
     unconstrained = [n for n, e in buffers.items() if not e["corners"]]
     print(f"with no hold path through them in any mode: {len(unconstrained)}")
     for margin in MARGINS:
@@ -168,8 +176,10 @@ def main():
         per_stage = defaultdict(int)
         for name in taken:
             per_stage[stage(name, tree_max, grt_max)] += 1
-        print(f"surplus at a {margin:.0f} ps margin: {len(taken)} "
-              f"(tree {per_stage['tree']}, global route {per_stage['global route']}, ECO {per_stage['ECO']})")
+        by = ""
+        if tree_max is not None and grt_max is not None:
+            by = f" (tree {per_stage['tree']}, global route {per_stage['global route']}, ECO {per_stage['ECO']})"
+        print(f"surplus at a {margin:.0f} ps margin: {len(taken)}{by}")
     if listing:
         own = sorted(((min(s - d for s, d in e["corners"].values()), n)
                       for n, e in buffers.items() if e["corners"] and e["end"] not in failing), reverse=True)

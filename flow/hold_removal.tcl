@@ -1,30 +1,32 @@
-# Usage: env FLOW_BUILD=... PLATFORM_DIR=... DONT_USE_CELLS=... FUNC_SDC=constraints/func.sdc
-#        STAGE_INPUT=<routed .odb with its .spef beside it> PROBE_LIST=<names, one a line>
-#        PROBE_MARGIN=5 PROBE_OUT=<.odb to write>
-#        openroad -threads 1 -no_init -exit scripts/probes/hold_removal.tcl
-# Probe, not a check: whether the hold buffers that
-# scripts/probes/hold_surplus.py lists (each with its own spare slack of at
-# least 5 ps) can go together from the routed design. It removes them all,
-# times the design again and counts the endpoints under the margin at SS and
-# FF in the mode of FUNC_SDC, naming the worst at FF. The joined nets of
-# removed buffers may lose their extracted wires, which makes their delay
-# shorter and so errs on the side of hold. It writes the edited database,
-# so that the other mode can be timed on it (PROBE_LIST=- times it and
-# removes nothing), and with PROBE_ENDS it lists every endpoint under the
-# margin, so that scripts/probes/hold_surplus.py can leave out the buffers
-# whose worst path ends there and the probe run again. No path is searched with -through here: such a search
-# leaves its pins constrained, and the resizer then refuses to remove their
-# buffers (RSZ-0097).
+# Stage helper of the hold trim (flow/hold_trim.sh): whether the hold
+# buffers that flow/hold_surplus.py lists (each with its own spare slack of
+# at least the margin) can go together from the routed design. It removes
+# them all, times the design again and counts the endpoints under the
+# margin at SS and FF in the mode of FUNC_SDC, naming the worst at FF. The
+# joined nets of removed buffers may lose their extracted wires, which
+# makes their delay shorter and so errs on the side of hold. With HOLD_LIST
+# set to - it times the database and removes nothing.
+# Environment: STAGE_INPUT (routed database), HOLD_SPEF (its extraction; by
+# default the .spef beside it), HOLD_LIST (names, one a line, or -),
+# HOLD_MARGIN (ps), and optionally HOLD_ENDS, where every endpoint under the
+# margin is written as "corner endpoint slack", and HOLD_OUT, where the
+# edited database is written. No path is searched with -through here: such
+# a search leaves its pins constrained, and the resizer then refuses to
+# remove their buffers (RSZ-0097).
 source flow/corners.tcl
 source flow/rvt.tcl
 
-foreach name {STAGE_INPUT PROBE_LIST PROBE_MARGIN} {
+foreach name {STAGE_INPUT HOLD_LIST HOLD_MARGIN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL hold_removal: $name is not set"
     exit 1
   }
 }
-set spef [file rootname $::env(STAGE_INPUT)].spef
+if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
+  set spef $::env(HOLD_SPEF)
+} else {
+  set spef [file rootname $::env(STAGE_INPUT)].spef
+}
 if {![file readable $spef]} {
   puts "FAIL hold_removal: cannot read $spef"
   exit 1
@@ -32,7 +34,7 @@ if {![file readable $spef]} {
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 read_constraints "read_spef -corner slow $spef; read_spef -corner fast $spef"
-set margin $::env(PROBE_MARGIN)
+set margin $::env(HOLD_MARGIN)
 set block [ord::get_db_block]
 
 proc worst {corner kind} {
@@ -54,9 +56,9 @@ proc under {corner margin} {
 puts [format "hold_removal: before: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps; under %s ps: %d at SS, %d at FF" \
   [worst slow max] [worst slow min] [worst fast min] $margin [llength [under slow $margin]] [llength [under fast $margin]]]
 set removed 0
-if {$::env(PROBE_LIST) ne "-"} {
-  set handle [open $::env(PROBE_LIST)]
-  set names [split [string trim [read $handle]] "\n"]
+if {$::env(HOLD_LIST) ne "-"} {
+  set handle [open $::env(HOLD_LIST)]
+  set names [lsearch -all -inline -not -exact [split [string trim [read $handle]] "\n"] ""]
   close $handle
   foreach name $names {
     if {[$block findInst $name] eq "NULL" || ![regexp {^hold[0-9]+$} $name]} {
@@ -87,13 +89,13 @@ foreach item [lrange $ff 0 9] {
   puts [format "hold_removal: FF %-70s %7.1f ps" {*}$item]
 }
 # Every endpoint under the margin, for the next list.
-if {[info exists ::env(PROBE_ENDS)] && $::env(PROBE_ENDS) ne ""} {
-  set handle [open $::env(PROBE_ENDS) w]
+if {[info exists ::env(HOLD_ENDS)] && $::env(HOLD_ENDS) ne ""} {
+  set handle [open $::env(HOLD_ENDS) w]
   foreach {corner items} [list SS $ss FF $ff] {
     foreach item $items { puts $handle "$corner [lindex $item 0] [format %.2f [lindex $item 1]]" }
   }
   close $handle
 }
-if {[info exists ::env(PROBE_OUT)] && $::env(PROBE_OUT) ne ""} {
-  write_db $::env(PROBE_OUT)
+if {[info exists ::env(HOLD_OUT)] && $::env(HOLD_OUT) ne ""} {
+  write_db $::env(HOLD_OUT)
 }

@@ -156,7 +156,10 @@ Open, with the next step for each:
   runs up to 25 passes, which took F9's repaired database from 47 router violations to 7 (run
   F13, not signed off). Next: a placement that gives the select buffers fewer sinks or keeps
   the density lower beside the pin edges, judged by a route.
-- hold buffers: 2,538 in F12 (F4n: 1,858), above the target of about 2,000.
+- hold buffers: 2,538 in F12 (F4n: 1,858), above the target of about 2,000. In STA on F12,
+  521 of them could go with hold kept at +4.5 ps (probe HS1). The flow now has a hold-trim
+  stage that finds and removes such buffers on the routed extraction, ahead of the ECO's
+  repair; F14 is its first run.
 - a clean `make signoff` from one commit. F8's routing took 3 h 26 min and F13's ECO route
   in 25 passes 3 h 50 min at twelve threads, so the whole chain takes about twelve hours, more than a working
   day; the stages are kept by content, so a run goes on from the last stage built. Its first
@@ -173,7 +176,7 @@ ASAP7 kit.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: what CI runs (sign-off of the sources, bench, coverage and mutants, the four-state check, the flow through global placement with its checks, and the early sign-off), the independent steps side by side; 1,025 s in a clean run at commit 10c5113 on the otherwise idle build machine, 1,363 s at commit 0e04f96 beside two sign-off runs |
+| `.ci/run` | the test command: what CI runs (sign-off of the sources, bench, coverage and mutants, the four-state check, the flow through global placement with its checks, the bad cases of the flow's own checks and of the hold trim, and the early sign-off), the independent steps side by side; 1,025 s in a clean run at commit 10c5113 on the otherwise idle build machine, 1,363 s at commit 0e04f96 beside two sign-off runs |
 | `make tech` | builds the seven-layer platform from the installed kit under build/tech |
 | `make flow-place` | synthesis, floorplan, macros, pins, grid, taps, scan, placement |
 | `make flow-gds views` | clock trees, routing, final database, GDS, LEF and Liberty abstracts |
@@ -185,7 +188,10 @@ ASAP7 kit.
 
 Stages run at `THREADS` threads (4 by default, as for every run). Detailed routing, the ECO's
 repair and route and the route fix always run at twelve (`ROUTE_THREADS`), because the router's
-result depends on its thread count. The route fix runs only with `ROUTE_FIX=1`: it has not
+result depends on its thread count. Between routing and the ECO, the hold trim
+(`flow/hold_trim.sh`) lists the hold buffers that the routed timing does not need, searching in
+one-thread sessions side by side (`HOLD_PARTS`, 6 for each mode), and the ECO's repair removes
+them first. The route fix runs only with `ROUTE_FIX=1`: it has not
 converged on this design, so by default the ECO's route goes straight to the Vt-swap stage,
 which swaps LVT gates for their SLVT twins on the last setup and slew misses, and takes gates
 and registers one Vt slower (to the kit's RVT) on the shortest hold paths, and moves no wire.
