@@ -94,7 +94,8 @@ The pipeline model runs in four configurations, because data and the wait counte
 would take more than five minutes. Each run has three update entries and one drain entry.
 The stall runs reduce the completion buffer to three entries, with both readys free in every
 cycle, and the other runs keep eight entries with both readys high. A state count includes
-the state between the two rules of a cycle.
+the state between the two rules of a cycle. The figures are from ``make model`` on the models
+with the same-edge order mended (below), on four threads beside twelve router threads; on an idle machine the runs took about half as long.
 
 .. list-table::
    :header-rows: 1
@@ -107,32 +108,35 @@ the state between the two rules of a cycle.
    * - ``messages_data``
      - data, order and ownership, three drain kinds
      - 3,036,672
-     - 24 s
+     - 39 s
    * - ``messages_liveness``
      - liveness, drains without clear, no data
      - 1,498,656
-     - 76 s
+     - 93 s
    * - ``pipeline_data_high``
      - data, eight completion entries, readys high
-     - 3,222,301
-     - 53 s
+     - 3,029,835
+     - 71 s
    * - ``pipeline_data_stall``
      - data, three completion entries, readys free
-     - 8,127,975
-     - 146 s
+     - 7,560,489
+     - 238 s
    * - ``pipeline_wait_high``
-     - wait limits 11 and 11, readys high
-     - 1,733,476
-     - 14 s
+     - wait limits 11 and 10, readys high
+     - 1,641,885
+     - 23 s
    * - ``pipeline_wait_stall``
-     - wait limits 13 and 19, readys free
-     - 7,855,097
-     - 93 s
+     - wait limits 13 and 18, readys free
+     - 7,385,920
+     - 148 s
 
 The wait limits are tight. With both readys high an update waits at most 10 cycles and a
-drain at most 10, and with a limit of 10 the model fails (tests D5 and D6). With one ready
-free, an update waits at most 12 cycles with ``rx_cpl_ready`` high and a drain at most 18
-cycles with ``drn_rsp_ready`` high, whatever the other ready does.
+drain at most 9, and with limits of 10 and 9 the model fails (test D5 and the trace under
+D6). With one ready free, an update waits at most 12 cycles with ``rx_cpl_ready`` high and a
+drain at most 17 cycles with ``drn_rsp_ready`` high, whatever the other ready does, and with
+limits of 12 and 17 the model fails. Until the order below was mended, the pipeline model
+took an update accepted at the same edge as a drain as the older, against the plan and the
+RTL, and a drain then waited up to 10 cycles with both readys high and 18 with one free.
 
 The models leave out the lanes, alignment and base scale (the plan's assertion on the B and
 B + 1 select is not modelled), random bits, status bits, count saturation, the register
@@ -242,11 +246,11 @@ Updates accepted per cycle with ``INGRESS_DEPTH`` + 4 entries, by ``INGRESS_DEPT
      - 1.000
    * - random
      - last line
-     - 0.976
-     - 0.987
-     - 0.993
-     - 0.996
-     - 0.998
+     - 0.970
+     - 0.982
+     - 0.990
+     - 0.994
+     - 0.997
    * - in sequence
      - last line
      - 1.000
@@ -290,25 +294,25 @@ With ``INGRESS_DEPTH`` entries alone, by entry count:
      - 1.000
    * - random
      - random line
-     - 0.816
-     - 0.931
-     - 0.973
-     - 0.989
+     - 0.808
+     - 0.927
+     - 0.972
+     - 0.988
      - 0.995
    * - in sequence
      - random line
-     - 0.799
-     - 0.999
+     - 0.780
+     - 0.998
      - 1.000
      - 1.000
      - 1.000
    * - random
      - last line
-     - 0.747
-     - 0.858
-     - 0.919
-     - 0.957
-     - 0.976
+     - 0.723
+     - 0.834
+     - 0.900
+     - 0.945
+     - 0.970
    * - in sequence
      - last line
      - 0.727
@@ -318,16 +322,16 @@ With ``INGRESS_DEPTH`` entries alone, by entry count:
      - 1.000
 
 With the four further entries every target is met: at least 0.998 at ``INGRESS_DEPTH`` 2 (six
-entries) for random lines and for lines in sequence, and at least 0.976 with drains at every
+entries) for random lines and for lines in sequence, and at least 0.970 with drains at every
 ``INGRESS_DEPTH`` from 2 to 6 (6 to 10 entries). Without them, a buffer of two entries runs at
 0.800 on lines in sequence and one of four at 0.981 on random lines, as the plan says, and
-drains to the line just updated pull a buffer of two entries down to 0.747.
+drains to the line just updated pull a buffer of two entries down to 0.723.
 
 The longest wait from landing to issue grows with the buffer. At ``INGRESS_DEPTH`` 6 it is 26
-cycles for an update and 26 for a drain, both with every update in one bank and drains to
-random lines of that bank. With random lines it is 24 and 26 cycles. The longest drain latency,
+cycles for an update and 25 for a drain, both with random lines and drains to the line just
+updated; with every update in one bank it is 22 and 25 cycles. The longest drain latency,
 from the accepting edge to the first edge at which ``drn_rsp_valid`` is high for a drain
-accepted with no other drain waiting, is 22 cycles, against 48 in the interface notes (section
+accepted with no other drain waiting, is 24 cycles, against 48 in the interface notes (section
 Drains). This is the longest seen in these workloads, not a proven bound.
 
 Findings
@@ -343,7 +347,8 @@ Findings
   for each older entry. A drain that follows an update of its own line issues five cycles
   after that update at the earliest, so the entries behind the drain lose five cycles
   (tests D5 and D6). Older updates of other banks also delay an update, one issue slot each.
-  The longest waits are 10 cycles in the model and 26 at ``INGRESS_DEPTH`` 6 in the cycle count.
+  The longest waits are 10 cycles for an update and 9 for a drain in the model, and 26 and 25 at
+  ``INGRESS_DEPTH`` 6 in the cycle count.
 - No counterexample was found to same-line order, forwarding from R4 and R5, the clear at the
   end of the drain's S2, the live flop sampled at the end of the update's S2, one access per
   bank and cycle, or the credits. A stall of either output never blocks the other kind of
@@ -371,8 +376,9 @@ the same reading, or the models change with it.
 - A completion entry is free for an entry when at least one is free, since at most one update
   issues in a cycle. The head of the drain queue is the oldest drain.
 - An update and a drain accepted at the same edge are ordered with the drain older, as the plan
-  states and the RTL does. The pipeline model and the cycle count still land the update first
-  at such an edge and take it as older, so they check the other order there.
+  states and the RTL does. The pipeline model and the cycle count land them so too. Until
+  they were mended, both landed the update first at such an edge and took it as older, so
+  they checked the other order there.
 
 Directed tests
 --------------
@@ -440,7 +446,7 @@ D5, the longest update wait (10 cycles)::
 The update of cycle 10 waits behind the update of 0x04, which waits for four writes of 0x00,
 and behind the drain of 0x04, which waits for that update. It issues in cycle 21.
 
-D6, the longest drain wait (10 cycles)::
+D6, the longest drain wait under the models' former order (10 cycles)::
 
     cycle 0       update 0x00, drain 0x00
     cycle 1       update 0x00
@@ -456,7 +462,24 @@ D6, the longest drain wait (10 cycles)::
     cycles 19-20  update 0x00 in every cycle
 
 The drain of cycle 13 waits for the older updates of 0x04 and 0x00 and for the writes of
-0x00, and issues in cycle 24.
+0x00, and issues in cycle 24. This is the longest drain wait that the pipeline model found
+while it took an update accepted at the same edge as a drain as the older. The bench keeps
+it as a directed test, where the RTL takes the drain of cycle 13 as older than the update of
+that cycle. With the RTL's order the model's longest drain wait is 9 cycles, on this trace
+(``pipeline_drain_wait_9``)::
+
+    cycle 0       update 0x04, drain 0x00
+    cycle 1       update 0x04
+    cycle 2       update 0x04, drain 0x01
+    cycle 3       update 0x04
+    cycle 4       update 0x00
+    cycle 5       update 0x00, drain 0x00
+    cycle 6       update 0x00
+    cycle 11      update 0x00
+
+The drain of cycle 5 waits for the older update of 0x00 of cycle 4, which waits for the
+writes of 0x04, and then for five cycles after that update issues. It has waited 9 cycles at
+cycle 14. The bench has no directed test of this trace.
 
 D7, a drain among a stream of updates to its bank (the design review's starvation case)::
 

@@ -18,14 +18,17 @@ model-messages:
 model-pipeline:
 	$(MODEL_CHECK) pipeline pipeline_data_high pass $(PIPELINE_DATA_HIGH)
 	$(MODEL_CHECK) pipeline pipeline_data_stall pass $(PIPELINE_DATA_STALL)
-	$(MODEL_CHECK) pipeline pipeline_wait_high pass $(PIPELINE_WAIT_HIGH) UPDATE_WAIT_LIMIT=11 DRAIN_WAIT_LIMIT=11
-	$(MODEL_CHECK) pipeline pipeline_wait_stall pass $(PIPELINE_WAIT_STALL) UPDATE_WAIT_LIMIT=13 DRAIN_WAIT_LIMIT=19
+	$(MODEL_CHECK) pipeline pipeline_wait_high pass $(PIPELINE_WAIT_HIGH) UPDATE_WAIT_LIMIT=11 DRAIN_WAIT_LIMIT=10
+	$(MODEL_CHECK) pipeline pipeline_wait_stall pass $(PIPELINE_WAIT_STALL) UPDATE_WAIT_LIMIT=13 DRAIN_WAIT_LIMIT=18
 
 # Every run below must fail with the property in quotes, which shows that the
-# property is checked. The first two show that the wait limits above are tight.
+# property is checked. The first four show that the wait limits above are
+# tight, with both readys high and with them free.
 model-faults:
 	$(MODEL_CHECK) pipeline pipeline_update_wait_10 "bounded wait of an update" $(PIPELINE_WAIT_HIGH) UPDATE_WAIT_LIMIT=10 DRAIN_WAIT_LIMIT=31
-	$(MODEL_CHECK) pipeline pipeline_drain_wait_10 "bounded wait of a drain" $(PIPELINE_WAIT_HIGH) UPDATE_WAIT_LIMIT=31 DRAIN_WAIT_LIMIT=10
+	$(MODEL_CHECK) pipeline pipeline_drain_wait_9 "bounded wait of a drain" $(PIPELINE_WAIT_HIGH) UPDATE_WAIT_LIMIT=31 DRAIN_WAIT_LIMIT=9
+	$(MODEL_CHECK) pipeline pipeline_update_wait_12_stall "bounded wait of an update" $(PIPELINE_WAIT_STALL) UPDATE_WAIT_LIMIT=12 DRAIN_WAIT_LIMIT=31
+	$(MODEL_CHECK) pipeline pipeline_drain_wait_17_stall "bounded wait of a drain" $(PIPELINE_WAIT_STALL) UPDATE_WAIT_LIMIT=31 DRAIN_WAIT_LIMIT=17
 	$(MODEL_CHECK) messages messages_strict_order "a drain passes no older update of its bank" CHECK_LIVENESS=false STRICT_DRAIN_ORDER=true
 	$(MODEL_CHECK) messages messages_fault1 "a line that owes a write is not read" CHECK_LIVENESS=false FAULT=1
 	$(MODEL_CHECK) messages messages_fault2 "a line that owes a write is not read" CHECK_LIVENESS=false FAULT=2

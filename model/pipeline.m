@@ -546,14 +546,8 @@ begin
   endif;
 
   -- LANDING
-  if update_offer != LINES then
-    undefine entry;
-    entry.drain := false;
-    entry.line := update_offer;
-    entry.watched := watch = WATCH_UPDATE;
-    queue[filled] := entry;
-    filled := filled + 1;
-  endif;
+  -- An update and a drain accepted at the same edge are ordered with the
+  -- drain older, as the plan states and the RTL does.
   if drain_offer != DRAIN_KINDS * LINES then
     undefine entry;
     entry.drain := true;
@@ -561,6 +555,14 @@ begin
     entry.empties := drain_offer % DRAIN_KINDS != 0;
     entry.min_count := (drain_offer % DRAIN_KINDS = 2 ? 1 : 0);
     entry.watched := watch = WATCH_DRAIN;
+    queue[filled] := entry;
+    filled := filled + 1;
+  endif;
+  if update_offer != LINES then
+    undefine entry;
+    entry.drain := false;
+    entry.line := update_offer;
+    entry.watched := watch = WATCH_UPDATE;
     queue[filled] := entry;
     filled := filled + 1;
   endif;

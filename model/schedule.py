@@ -115,10 +115,8 @@ class Scheduler:
         self.drain_in_s2 = None if pick_drain is None else (pick_drain.landed, pick_drain.alone)
 
         # LANDING
-        accepted = False
-        if self.rx_upd_ready and update_line is not None:
-            self.queue.append(Entry(False, update_line, now))
-            accepted = True
+        # An update and a drain accepted at the same edge are ordered with
+        # the drain older, as the plan states and the RTL does.
         if self.drn_req_ready and drain_line is not None:
             alone = not any(entry.drain for entry in self.queue)
             alone = alone and self.drain_in_s2 is None and not self.rsp_held
@@ -126,6 +124,10 @@ class Scheduler:
             self.drain_accepted = True
         else:
             self.drain_accepted = False
+        accepted = False
+        if self.rx_upd_ready and update_line is not None:
+            self.queue.append(Entry(False, update_line, now))
+            accepted = True
 
         # REGISTERED READY
         updates = sum(1 for entry in self.queue if not entry.drain)
