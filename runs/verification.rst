@@ -90,7 +90,7 @@ change), on four threads beside twelve router threads: all six
 runs pass (1.5 to 7.6 million states, the longest 238 s); the drain's longest wait with both
 readys high fell from 10 to 9 cycles, and with one ready free from 18 to 17; the update's
 stayed at 10 and 12. The wait limits are now shown tight in both settings by four planted
-limits (update 10, drain 9, readys high; update 12, drain 17, readys free), and all seventeen
+limits (update 10, drain 9, readys high; update 12, drain 17, readys free), and all fourteen
 planted faults fail their property. In the cycle count, drains to the line just updated cost
 more than before (0.970 against 0.976 updates a cycle at ``INGRESS_DEPTH`` 2, and 0.723
 against 0.747 with two entries alone); the longest drain latency is 24 cycles, against 22
