@@ -43,10 +43,13 @@ proc twin {inst vt} {
   return $other
 }
 
+# Every move of a cell is kept, in order, as {from to reason}: a cell can be
+# moved twice (SLVT to LVT, then LVT to RVT), and the record once kept only
+# the second move.
 set swaps [dict create]
 proc swap {inst master reason} {
   global swaps
-  dict set swaps [$inst getName] [list [[$inst getMaster] getName] [$master getName] $reason]
+  dict lappend swaps [$inst getName] [list [[$inst getMaster] getName] [$master getName] $reason]
   replace_cell [get_cells [$inst getName]] [$master getName]
 }
 
@@ -231,9 +234,14 @@ dict for {name entry} $hold_swaps {
   set pin [get_pins $pin_name]
   set slew [get_property $pin slew_max]
   if {$slew ne "" && $slew > 320.0} {
-    set original [lindex [dict get $swaps $name] 0]
+    set moves [dict get $swaps $name]
+    set original [lindex $moves end 0]
     replace_cell [get_cells $name] $original
-    dict unset swaps $name
+    if {[llength $moves] > 1} {
+      dict set swaps $name [lrange $moves 0 end-1]
+    } else {
+      dict unset swaps $name
+    }
     incr undone
   }
 }
@@ -243,16 +251,25 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators
 
 # RESULT
+# One line a move: cell, master before, master after, reason; a cell moved
+# twice has two lines, in the order of the moves.
 set counts [dict create]
-dict for {name swap} $swaps {
-  dict incr counts [lindex $swap 2]
+set twice 0
+dict for {name moves} $swaps {
+  foreach move $moves {
+    dict incr counts [lindex $move 2]
+  }
+  if {[llength $moves] > 1} { incr twice }
 }
 dict for {reason count} $counts {
   puts "swaps for $reason: $count"
 }
+puts "cells moved more than once: $twice"
 set handle [open [file rootname $::env(STAGE_OUTPUT)].swaps w]
-dict for {name swap} $swaps {
-  puts $handle "$name [join $swap { }]"
+dict for {name moves} $swaps {
+  foreach move $moves {
+    puts $handle "$name [join $move { }]"
+  }
 }
 close $handle
 
