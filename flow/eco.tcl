@@ -440,7 +440,35 @@ dict for {name inst} $neighbours {
 puts "ECO: [dict size $touched] signal nets touched with the nets of [dict size $neighbours] cells beside the [llength $eco_insts] changed ones and [llength $trimmed_boxes] removed hold buffers ($before_neighbours before)"
 
 # GUIDES
-global_route -end_incremental
+# In run F14 (commit 09b8ea2) the incremental route stopped here with
+# GRT-0116 after its 50 congestion iterations, with no report of where. It
+# now keeps its guides when a little congestion is left, writes where it is,
+# and the stage goes on only when at most 100 GCell edges are over capacity,
+# none by more than 3 tracks: the full reroute that follows routes every
+# signal net with the detailed router, which is bound by the tracks, not by
+# the GCell capacities of the guides. More stops the stage.
+set eco_congestion $flow_build/reports/eco_congestion.rpt
+file delete $eco_congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $eco_congestion
+set over 0
+set worst_over 0
+if {[file exists $eco_congestion]} {
+  set handle [open $eco_congestion]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {comment:.*overflow:\s*(\d+)} $line -> amount]} {
+      incr over
+      set worst_over [expr {max($worst_over, $amount)}]
+    } elseif {[regexp {overflow} $line]} {
+      close $handle
+      utl::error FLW 605 "Unread line in $eco_congestion: $line"
+    }
+  }
+  close $handle
+}
+puts "incremental global route: $over GCell edges over capacity, worst by $worst_over tracks, see $eco_congestion"
+if {$over > 100 || $worst_over > 3} {
+  utl::error FLW 606 "The incremental global route left $over GCell edges over capacity (worst by $worst_over tracks)."
+}
 step_done "incremental global route"
 
 # The repaired and legalized database, with its guides, is the stage's
