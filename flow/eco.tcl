@@ -441,31 +441,42 @@ puts "ECO: [dict size $touched] signal nets touched with the nets of [dict size 
 
 # GUIDES
 # In run F14 (commit 09b8ea2) the incremental route stopped here with
-# GRT-0116 after its 50 congestion iterations, with no report of where. It
-# now keeps its guides when a little congestion is left, writes where it is,
-# and the stage goes on only when at most 100 GCell edges are over capacity,
-# none by more than 3 tracks: the full reroute that follows routes every
-# signal net with the detailed router, which is bound by the tracks, not by
-# the GCell capacities of the guides. More stops the stage.
-set eco_congestion $flow_build/reports/eco_congestion.rpt
-file delete $eco_congestion
-global_route -end_incremental -allow_congestion -congestion_report_file $eco_congestion
+# GRT-0116 after its 50 congestion iterations. It now keeps its guides when
+# some congestion is left, and the stage goes on only when at most 100 GCell
+# edges are over capacity, none by more than 3 tracks: the full reroute that
+# follows routes every signal net with the detailed router, which is bound
+# by the tracks, not by the GCell capacities of the guides. More stops the
+# stage. The incremental route writes no congestion report file (at commit
+# c590152 this check read the missing file as no congestion and let 95 edges
+# pass, up to 199 tracks over), so the congestion is read from the markers
+# that the router leaves in the database (category "Global route", one
+# marker an edge, its comment "capacity:C usage:U overflow:O"). Markers of
+# an earlier route are removed first.
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+  odb::dbMarkerCategory_destroy $category
+}
+global_route -end_incremental -allow_congestion
 set over 0
 set worst_over 0
-if {[file exists $eco_congestion]} {
-  set handle [open $eco_congestion]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {comment:.*overflow:\s*(\d+)} $line -> amount]} {
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+  foreach kind [$category getMarkerCategories] {
+    foreach marker [$kind getMarkers] {
+      if {![regexp {overflow:\s*(\d+)} [$marker getComment] -> amount]} {
+        utl::error FLW 605 "Unread congestion marker of [$kind getName]: [$marker getComment]"
+      }
       incr over
       set worst_over [expr {max($worst_over, $amount)}]
-    } elseif {[regexp {overflow} $line]} {
-      close $handle
-      utl::error FLW 605 "Unread line in $eco_congestion: $line"
+      if {$over <= 10} {
+        set box [$marker getBBox]
+        puts [format "congestion: %s at %.2f %.2f um, %s" [$kind getName] \
+          [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$marker getComment]]
+      }
     }
   }
-  close $handle
 }
-puts "incremental global route: $over GCell edges over capacity, worst by $worst_over tracks, see $eco_congestion"
+puts "incremental global route: $over GCell edges over capacity, worst by $worst_over tracks"
 if {$over > 100 || $worst_over > 3} {
   utl::error FLW 606 "The incremental global route left $over GCell edges over capacity (worst by $worst_over tracks)."
 }

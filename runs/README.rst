@@ -559,15 +559,19 @@ count is the detailed router's own violation count.
      -
    * - F14
      - the present RTL (read data register without reset, commit 3952f97): ``make signoff
-       VIEW_RUN=F14`` from an empty build folder; global route repaired (3 h 56 min), detailed
-       routing going on from it at commit 2e43e6a, then the hold trim and the ECO
-     - detailed route (running)
-     - -18.1 (global route)
+       VIEW_RUN=F14`` from an empty build folder; global route repaired (3 h 56 min); routed at
+       2e43e6a (3 h 16 min, 43 router violations, extracted setup -66.1 ps, hold -12.3 ps at
+       FF); hold trim at 09b8ea2 (369 of 2,723 hold buffers listed); the first ECO repair met
+       its estimates (setup +0.4, hold +5.0 ps at FF, 13 hold buffers added) and stopped at its
+       incremental global route (GRT-0116); repaired again at c590152, and the ECO route
+       follows
+     - ECO repair
+     - +0.4 (ECO estimate)
      -
-     - +5.1 (global route)
-     - 0
-     -
-     - 62,039 synthesized, 22,624 um2 at global route
+     - +5.0 (FF, ECO estimate)
+     - 0 (global route)
+     - 43 (router, before the ECO)
+     - 62,039 synthesized, 22,624 um2 at global route; 2,367 hold buffers after the ECO repair
    * - HT1
      - trial of the hold trim stage's driver on F14's global-route database, with the global
        route's estimate written as SPEF in place of an extraction: 2,723 hold buffers, 470
@@ -617,4 +621,5 @@ Records:
   scripts', views' and hold-buffer count's result lines, with F11's hold step and sign-off
   lines
 - ``f12_hold_surplus.txt``: the hold-buffer probes on F12 and on F9's global route (HS1)
+- ``f14_route.txt``: excerpts of F14's global route, routing, hold trim and first ECO repair
 - ``signoff.csv``: the main figures of the last whole run, written by ``signoff run --record``

@@ -149,17 +149,19 @@ Closed in F12: hold (+6.2 ps at FF, with 6 ps kept as margin in the stage's own 
 the same stage taking 37 cells one Vt slower.
 
 Open, with the next step for each:
-- the layout of the present RTL (F14), then its sign-off, own scripts and views.
+- the layout of the present RTL (F14): routed with 43 router violations and repaired by the
+  ECO; its full reroute (about four hours), the Vt-swap and final stages, then its sign-off,
+  own scripts and views.
 - routing faults, LVS shorts and one M2.S.6 error (47, 5 and 1 in F9 to F12), now pending: 24
   of the faults lie in two 6 um squares beside bank 2's pin edges, where four select buffers of
   the capture mux (33 sinks each) and the read data of banks 2 and 3 meet. The ECO's route now
   runs up to 25 passes, which took F9's repaired database from 47 router violations to 7 (run
   F13, not signed off). Next: a placement that gives the select buffers fewer sinks or keeps
   the density lower beside the pin edges, judged by a route.
-- hold buffers: 2,538 in F12 (F4n: 1,858), above the target of about 2,000. In STA on F12,
-  521 of them could go with hold kept at +4.5 ps (probe HS1). The flow now has a hold-trim
-  stage that finds and removes such buffers on the routed extraction, ahead of the ECO's
-  repair; F14 is its first run.
+- hold buffers: 2,538 in F12 (F4n: 1,858), above the target of about 2,000. The flow now has
+  a hold-trim stage that finds such buffers on the routed extraction, and the ECO's repair
+  removes them first. On F14 it listed 369 of 2,723, and the ECO's repair added 13 back, so
+  2,367 remain before the Vt-swap stage; the routed count comes once F14 is routed again.
 - a clean `make signoff` from one commit. F8's routing took 3 h 26 min and F13's ECO route
   in 25 passes 3 h 50 min at twelve threads, so the whole chain takes about twelve hours, more than a working
   day; the stages are kept by content, so a run goes on from the last stage built. Its first
