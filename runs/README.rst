@@ -563,9 +563,10 @@ count is the detailed router's own violation count.
        2e43e6a (3 h 16 min, 43 router violations, extracted setup -66.1 ps, hold -12.3 ps at
        FF); hold trim at 09b8ea2 (369 of 2,723 hold buffers listed); the first ECO repair met
        its estimates (setup +0.4, hold +5.0 ps at FF, 13 hold buffers added) and stopped at its
-       incremental global route (GRT-0116); repaired again at c590152, and the ECO route
-       follows
-     - ECO repair
+       incremental global route (GRT-0116); repaired again at c590152, whose congestion check
+       read no report and passed, though 95 GCell edges were over capacity (up to 199 tracks);
+       its ECO route was stopped by hand
+     - ECO repair (guides congested)
      - +0.4 (ECO estimate)
      -
      - +5.0 (FF, ECO estimate)

@@ -150,8 +150,9 @@ the same stage taking 37 cells one Vt slower.
 
 Open, with the next step for each:
 - the layout of the present RTL (F14): routed with 43 router violations and repaired by the
-  ECO; its full reroute (about four hours), the Vt-swap and final stages, then its sign-off,
-  own scripts and views.
+  ECO, whose incremental global route leaves 95 GCell edges over capacity (up to 199 tracks,
+  cause not found yet; see the closure record). Next: find that cause, then the full reroute
+  (about four hours), the Vt-swap and final stages, sign-off, own scripts and views.
 - routing faults, LVS shorts and one M2.S.6 error (47, 5 and 1 in F9 to F12), now pending: 24
   of the faults lie in two 6 um squares beside bank 2's pin edges, where four select buffers of
   the capture mux (33 sinks each) and the read data of banks 2 and 3 meet. The ECO's route now
