@@ -308,8 +308,9 @@ because the scheduler reorders updates between banks.
 
 The latency from the edge at which an update is accepted to the first edge at which its
 completion is offered is at most 10 cycles when nothing else is in flight and
-``rx_cpl_ready`` is high. With both output readys high, the completion of every update is
-offered within 64 cycles of its acceptance, whatever the other traffic.
+``rx_cpl_ready`` is high. With ``rx_cpl_ready`` high, whatever ``drn_rsp_ready`` does, the
+completion of every update is offered within 64 cycles of its acceptance, whatever the other
+traffic.
 
 Drains
 ------
@@ -333,8 +334,8 @@ response with count 65535 returns the line after some m >= 65535 of the updates,
 clear, update m + 1 starts the new block.
 
 A drain of a line that keeps getting updates is not delayed without bound. With
-``drn_rsp_ready`` and ``rx_cpl_ready`` high, and no older drain outstanding when it is accepted,
-the response is offered within 48 cycles of the drain's acceptance.
+``drn_rsp_ready`` high, whatever ``rx_cpl_ready`` does, and no older drain outstanding when it
+is accepted, the response is offered within 48 cycles of the drain's acceptance.
 
 Requests that meet
 ------------------

@@ -94,8 +94,8 @@ The pipeline model runs in four configurations, because data and the wait counte
 would take more than five minutes. Each run has three update entries and one drain entry.
 The stall runs reduce the completion buffer to three entries, with both readys free in every
 cycle, and the other runs keep eight entries with both readys high. A state count includes
-the state between the two rules of a cycle. The figures are from ``make model`` on the models
-with the same-edge order mended (below), on four threads beside twelve router threads; on an idle machine the runs took about half as long.
+the state between the two rules of a cycle. The figures are from ``make model``, on four threads
+beside twelve router threads; on an idle machine the runs took about half as long.
 
 .. list-table::
    :header-rows: 1
@@ -130,13 +130,11 @@ with the same-edge order mended (below), on four threads beside twelve router th
      - 7,385,920
      - 148 s
 
-The wait limits are tight. With both readys high an update waits at most 10 cycles and a
-drain at most 9, and with limits of 10 and 9 the model fails (test D5 and the trace under
-D6). With one ready free, an update waits at most 12 cycles with ``rx_cpl_ready`` high and a
-drain at most 17 cycles with ``drn_rsp_ready`` high, whatever the other ready does, and with
-limits of 12 and 17 the model fails. Until the order below was mended, the pipeline model
-took an update accepted at the same edge as a drain as the older, against the plan and the
-RTL, and a drain then waited up to 10 cycles with both readys high and 18 with one free.
+The wait limits are tight. With both readys high an update waits at most 10 cycles and a drain
+at most 9, and with limits of 10 and 9 the model fails (the trace after D6). With one ready
+free, an update waits at most 12 cycles with ``rx_cpl_ready`` high and a drain at most 17
+cycles with ``drn_rsp_ready`` high, whatever the other ready does, and with limits of 12 and 17
+the model fails.
 
 The models leave out the lanes, alignment and base scale (the plan's assertion on the B and
 B + 1 select is not modelled), random bits, status bits, count saturation, the register
@@ -346,7 +344,8 @@ Findings
 - The plan's bounded-wait text counts four cycles for the writes ahead and one or two cycles
   for each older entry. A drain that follows an update of its own line issues five cycles
   after that update at the earliest, so the entries behind the drain lose five cycles
-  (tests D5 and D6). Older updates of other banks also delay an update, one issue slot each.
+  (test D6 and the trace after it). Older updates of other banks also delay an update, one
+  issue slot each.
   The longest waits are 10 cycles for an update and 9 for a drain in the model, and 26 and 25 at
   ``INGRESS_DEPTH`` 6 in the cycle count.
 - No counterexample was found to same-line order, forwarding from R4 and R5, the clear at the
@@ -376,9 +375,7 @@ the same reading, or the models change with it.
 - A completion entry is free for an entry when at least one is free, since at most one update
   issues in a cycle. The head of the drain queue is the oldest drain.
 - An update and a drain accepted at the same edge are ordered with the drain older, as the plan
-  states and the RTL does. The pipeline model and the cycle count land them so too. Until
-  they were mended, both landed the update first at such an edge and took it as older, so
-  they checked the other order there.
+  states and the RTL does. The pipeline model and the cycle count land them so too.
 
 Directed tests
 --------------
@@ -433,7 +430,7 @@ D4, an update right after a clearing drain::
 The drain of cycle 0 issues in cycle 6 and the update behind it in cycle 7, which must see
 an empty line.
 
-D5, the longest update wait (10 cycles)::
+D5, an update behind an update and a drain of another line of its bank::
 
     cycle 0       update 0x00, drain 0x00
     cycles 1-3    update 0x00 in every cycle
@@ -443,10 +440,11 @@ D5, the longest update wait (10 cycles)::
     cycles 10-11  update 0x00 in every cycle
     cycle 16      update 0x00
 
-The update of cycle 10 waits behind the update of 0x04, which waits for four writes of 0x00,
-and behind the drain of 0x04, which waits for that update. It issues in cycle 21.
+The drain of 0x04 of cycle 9 is older than the update of that cycle. The update of cycle 10
+waits behind both, and the bench sees its completion offered at cycle 18 (bench run of
+commit 9d54d2b).
 
-D6, the longest drain wait under the models' former order (10 cycles)::
+D6, a drain behind older updates of both lines of its bank::
 
     cycle 0       update 0x00, drain 0x00
     cycle 1       update 0x00
@@ -461,12 +459,12 @@ D6, the longest drain wait under the models' former order (10 cycles)::
     cycle 14      update 0x04
     cycles 19-20  update 0x00 in every cycle
 
-The drain of cycle 13 waits for the older updates of 0x04 and 0x00 and for the writes of
-0x00, and issues in cycle 24. This is the longest drain wait that the pipeline model found
-while it took an update accepted at the same edge as a drain as the older. The bench keeps
-it as a directed test, where the RTL takes the drain of cycle 13 as older than the update of
-that cycle. With the RTL's order the model's longest drain wait is 9 cycles, on this trace
-(``pipeline_drain_wait_9``)::
+The drain of cycle 13 is older than the update of that cycle. It waits for the older updates
+of 0x04 and 0x00 and for the writes of 0x00. The cycle count's scheduler issues it in cycle
+19, and the bench sees its response offered at cycle 22 (bench run of commit 9d54d2b).
+
+The pipeline model's longest waits, 10 cycles for an update and 9 for a drain, are both
+reached on this trace, which ``pipeline_update_wait_10`` found::
 
     cycle 0       update 0x04, drain 0x00
     cycle 1       update 0x04
@@ -479,7 +477,8 @@ that cycle. With the RTL's order the model's longest drain wait is 9 cycles, on 
 
 The drain of cycle 5 waits for the older update of 0x00 of cycle 4, which waits for the
 writes of 0x04, and then for five cycles after that update issues. It has waited 9 cycles at
-cycle 14. The bench has no directed test of this trace.
+cycle 14. The update of cycle 5 waits behind it and has waited 10 cycles at cycle 15. The
+bench has no directed test of this trace.
 
 D7, a drain among a stream of updates to its bank (the design review's starvation case)::
 

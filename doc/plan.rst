@@ -194,9 +194,9 @@ cycles for the writes ahead of it. A drain issues five cycles after the last upd
 at the earliest. Each older candidate of its bank goes first, and each older update of another
 bank can take the issue slot, so the wait of an entry grows with the entries ahead of it. The
 pipeline model (three update entries, one drain entry) reaches 10 cycles for an update and 9
-for a drain, and the cycle count reaches 26 cycles at ``INGRESS_DEPTH`` 6 (ten entries). An
-update waits at most 12 cycles in which ``rx_cpl_ready`` is high and a drain at most 17 in
-which ``drn_rsp_ready`` is high, whatever the other ready does.
+for a drain, and the cycle count reaches 26 cycles at ``INGRESS_DEPTH`` 6 (ten entries). In the
+pipeline model, an update waits at most 12 cycles in which ``rx_cpl_ready`` is high and a drain
+at most 17 in which ``drn_rsp_ready`` is high, whatever the other ready does.
 
 Throughput
 ^^^^^^^^^^

@@ -1814,7 +1814,7 @@ module mahseer_are_tb;
   // The monitor holds the waits of these traces to the 64-cycle completion bound and the
   // 48-cycle bound of a lone drain.
 
-  // D5 longest update wait
+  // D5 update behind an update and a drain of another line of its bank
   task automatic longest_update_wait(int preload);
     trace_begin(preload);
     trace_update(0, 8'h00);
@@ -1828,11 +1828,11 @@ module mahseer_are_tb;
     trace_update(11, 8'h00);
     trace_update(16, 8'h00);
     trace_end();
-    $display("longest update wait: update of cycle 10 completes at cycle %0d",
+    $display("D5: update of cycle 10 completes at cycle %0d",
              trace_cycle(kept_cpl_edge[int'(kept_updates[6].tag)]));
   endtask
 
-  // D6 longest drain wait
+  // D6 drain behind older updates of both lines of its bank
   task automatic longest_drain_wait(int preload);
     trace_begin(preload);
     trace_update(0, 8'h00);
@@ -1854,7 +1854,7 @@ module mahseer_are_tb;
     trace_update(19, 8'h00);
     trace_update(20, 8'h00);
     trace_end();
-    $display("longest drain wait: drain of cycle 13 answered at cycle %0d",
+    $display("D6: drain of cycle 13 answered at cycle %0d",
              trace_cycle(kept_rsp_edge[int'(kept_drains[4].id)]));
   endtask
 
