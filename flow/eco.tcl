@@ -440,47 +440,78 @@ dict for {name inst} $neighbours {
 puts "ECO: [dict size $touched] signal nets touched with the nets of [dict size $neighbours] cells beside the [llength $eco_insts] changed ones and [llength $trimmed_boxes] removed hold buffers ($before_neighbours before)"
 
 # GUIDES
-# In run F14 (commit 09b8ea2) the incremental route stopped here with
-# GRT-0116 after its 50 congestion iterations. It now keeps its guides when
-# some congestion is left, and the stage goes on only when at most 100 GCell
-# edges are over capacity, none by more than 3 tracks: the full reroute that
-# follows routes every signal net with the detailed router, which is bound
-# by the tracks, not by the GCell capacities of the guides. More stops the
-# stage. The incremental route writes no congestion report file (at commit
-# c590152 this check read the missing file as no congestion and let 95 edges
-# pass, up to 199 tracks over), so the congestion is read from the markers
-# that the router leaves in the database (category "Global route", one
-# marker an edge, its comment "capacity:C usage:U overflow:O"). Markers of
-# an earlier route are removed first.
+# The global router counts the wires in the database as blockages. On run
+# F14's repaired database, with its routed wires, a global route of every
+# net started from 790,011 M3 tracks against the routing stage's 1,513,926,
+# and the incremental route that served the repair's estimates left 95 GCell
+# edges over capacity (usage about 200 against capacities of 1 to 14, where
+# 16 to 26 guides crossed each edge, probe EG1). That route is closed
+# without judging it. A change of more than the ECO route's limit of touched
+# nets is followed by a full reroute from the guides of every signal net,
+# so every signal wire goes here and a global route of the whole repaired
+# netlist, with the routing stage's layer adjustments (flow/global_route.tcl),
+# makes the guides; like that stage, this one stops on any overflow. A
+# smaller change keeps the other wires, and its touched nets take the
+# incremental route's guides. That route writes no congestion report, so
+# its congestion is read from the markers that the router leaves in the
+# database (category "Global route", one marker an edge, its comment
+# "capacity:C usage:U overflow:O"), and the stage stops beyond 100 GCell
+# edges over capacity or 3 tracks over on one. Markers of an earlier route
+# are removed first.
 set category [$block findMarkerCategory "Global route"]
 if {$category ne "NULL"} {
   odb::dbMarkerCategory_destroy $category
 }
 global_route -end_incremental -allow_congestion
-set over 0
-set worst_over 0
-set category [$block findMarkerCategory "Global route"]
-if {$category ne "NULL"} {
-  foreach kind [$category getMarkerCategories] {
-    foreach marker [$kind getMarkers] {
-      if {![regexp {overflow:\s*(\d+)} [$marker getComment] -> amount]} {
-        utl::error FLW 605 "Unread congestion marker of [$kind getName]: [$marker getComment]"
-      }
-      incr over
-      set worst_over [expr {max($worst_over, $amount)}]
-      if {$over <= 10} {
-        set box [$marker getBBox]
-        puts [format "congestion: %s at %.2f %.2f um, %s" [$kind getName] \
-          [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$marker getComment]]
+if {[dict size $touched] > $eco_incremental_limit} {
+  set category [$block findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "ECO: [dict size $touched] touched nets, over the limit of $eco_incremental_limit: $destroyed signal nets lose their wires and every net is routed globally again"
+  set_global_routing_layer_adjustment M2 0.30
+  set_global_routing_layer_adjustment M3 0.05
+  set_global_routing_layer_adjustment M4 0.15
+  set_global_routing_layer_adjustment M5 0.00
+  set_global_routing_layer_adjustment M6 0.10
+  set_global_routing_layer_adjustment M7 0.00
+  set congestion $flow_build/reports/eco_congestion.rpt
+  if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose} message]} {
+    utl::error FLW 607 "The global route of the repaired netlist left overflow ($message); see $congestion."
+  }
+  step_done "global route"
+} else {
+  set over 0
+  set worst_over 0
+  set category [$block findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    foreach kind [$category getMarkerCategories] {
+      foreach marker [$kind getMarkers] {
+        if {![regexp {overflow:\s*(\d+)} [$marker getComment] -> amount]} {
+          utl::error FLW 605 "Unread congestion marker of [$kind getName]: [$marker getComment]"
+        }
+        incr over
+        set worst_over [expr {max($worst_over, $amount)}]
+        if {$over <= 10} {
+          set box [$marker getBBox]
+          puts [format "congestion: %s at %.2f %.2f um, %s" [$kind getName] \
+            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$marker getComment]]
+        }
       }
     }
   }
+  puts "incremental global route: $over GCell edges over capacity, worst by $worst_over tracks"
+  if {$over > 100 || $worst_over > 3} {
+    utl::error FLW 606 "The incremental global route left $over GCell edges over capacity (worst by $worst_over tracks)."
+  }
+  step_done "incremental global route"
 }
-puts "incremental global route: $over GCell edges over capacity, worst by $worst_over tracks"
-if {$over > 100 || $worst_over > 3} {
-  utl::error FLW 606 "The incremental global route left $over GCell edges over capacity (worst by $worst_over tracks)."
-}
-step_done "incremental global route"
 
 # The repaired and legalized database, with its guides, is the stage's
 # output, and the nets to route again are listed beside it. The route is a

@@ -23,6 +23,11 @@ proc report_figures {label} {
 }
 
 
+# The largest change, in touched nets, that the ECO's route (flow/eco_route.tcl)
+# routes with every other wire kept; see the reasons there. A larger one is
+# routed again whole, and the repair (flow/eco.tcl) makes its guides so.
+set eco_incremental_limit 1000
+
 # ROUTE STARTS
 # The ECO's route (flow/eco_route.tcl) and the route fix (flow/route_fix.tcl)
 # route the nets without wires while every other wire is kept.

@@ -37,7 +37,6 @@ puts "ECO route: [dict size $touched] touched signal nets"
 # kept its wires clears that net, and the next of at most three starts
 # begins again (in F5 the second start stopped so in its third pass, at an
 # SI pin of g_lane[0].u_lane.addend[13]).
-set incremental_limit 1000
 set incremental_faults 20
 set eco_report $flow_build/reports/eco_drc.rpt
 
@@ -50,7 +49,7 @@ proc count_violations {report} {
 }
 
 set full 1
-if {[dict size $touched] <= $incremental_limit} {
+if {[dict size $touched] <= $eco_incremental_limit} {
   clear_wires [dict values $touched]
   puts "ECO: [dict size $touched] touched signal nets lose their wires, the others keep theirs"
   # In run F5 four starts stopped (DRT-1231) at the SE pin of the unchanged
