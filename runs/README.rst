@@ -565,8 +565,10 @@ count is the detailed router's own violation count.
        its estimates (setup +0.4, hold +5.0 ps at FF, 13 hold buffers added) and stopped at its
        incremental global route (GRT-0116); repaired again at c590152, whose congestion check
        read no report and passed, though 95 GCell edges were over capacity (up to 199 tracks);
-       its ECO route was stopped by hand
-     - ECO repair (guides congested)
+       its ECO route was stopped by hand. Cause: the global router counts the routed wires as
+       blockages. Repaired a third time at 305f9b2, with every signal wire removed and a
+       global route of the whole netlist: no overflow, 1,011,997 um
+     - ECO repair (guides met)
      - +0.4 (ECO estimate)
      -
      - +5.0 (FF, ECO estimate)

@@ -150,9 +150,9 @@ the same stage taking 37 cells one Vt slower.
 
 Open, with the next step for each:
 - the layout of the present RTL (F14): routed with 43 router violations and repaired by the
-  ECO, whose incremental global route leaves 95 GCell edges over capacity (up to 199 tracks,
-  cause not found yet; see the closure record). Next: find that cause, then the full reroute
-  (about four hours), the Vt-swap and final stages, sign-off, own scripts and views.
+  ECO (setup +0.4 ps, hold +5.0 ps at FF on its estimates). The global route of the repaired
+  netlist ends without overflow (commit 305f9b2; see the closure record). Next: the full
+  reroute (about four hours), the Vt-swap and final stages, sign-off, own scripts and views.
 - routing faults, LVS shorts and one M2.S.6 error (47, 5 and 1 in F9 to F12), now pending: 24
   of the faults lie in two 6 um squares beside bank 2's pin edges, where four select buffers of
   the capture mux (33 sinks each) and the read data of banks 2 and 3 meet. The ECO's route now
@@ -194,7 +194,9 @@ repair and route and the route fix always run at twelve (`ROUTE_THREADS`), becau
 result depends on its thread count. Between routing and the ECO, the hold trim
 (`flow/hold_trim.sh`) lists the hold buffers that the routed timing does not need, searching in
 one-thread sessions side by side (`HOLD_PARTS`, 6 for each mode), and the ECO's repair removes
-them first. The route fix runs only with `ROUTE_FIX=1`: it has not
+them first. When the repair touches more than 1,000 nets, its route routes every signal net
+again, so the repair removes every signal wire and routes the whole netlist globally for the
+guides: the global router counts routed wires as blockages. The route fix runs only with `ROUTE_FIX=1`: it has not
 converged on this design, so by default the ECO's route goes straight to the Vt-swap stage,
 which swaps LVT gates for their SLVT twins on the last setup and slew misses, and takes gates
 and registers one Vt slower (to the kit's RVT) on the shortest hold paths, and moves no wire.
