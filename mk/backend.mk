@@ -54,6 +54,14 @@ $(BUILD)/5_2_hold_trim.txt: $(BUILD)/5_2_detail_route.odb $(call src,flow/hold_t
 hold-trim-cases:
 	sh tests/cases/hold_trim/run.sh
 
+# The ECO repair's global-route checks, FLW-0606 for the incremental route
+# and FLW-0607 for the route of the whole netlist, each passing and failing
+# on a small block of its own (CI, after make tech; without the platform
+# every case fails).
+.PHONY: eco-cases
+eco-cases:
+	PLATFORM_DIR=$(TECH) sh tests/cases/eco/run.sh
+
 # The ECO is two stages: the repair, which first removes the hold trim's
 # buffers and lists beside its database the nets to route again, and the
 # route.

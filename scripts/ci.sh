@@ -7,7 +7,7 @@ results=$logs/steps
 
 # STEPS
 # In the order of the report. A step without a result counts as failed.
-steps=(technology sources coverage mutants fourstate placement flow_checks verdict_cases floorplan_cases hold_trim_cases early)
+steps=(technology sources coverage mutants fourstate placement flow_checks verdict_cases floorplan_cases hold_trim_cases eco_cases early)
 declare -A titles=(
     [technology]="reduced seven-layer technology"
     [sources]="signoff lock, design, bench"
@@ -19,6 +19,7 @@ declare -A titles=(
     [verdict_cases]="flow verdict fails on its planted faults"
     [floorplan_cases]="floorplan check fails on its bad cases"
     [hold_trim_cases]="hold trim's join and driver fail on their bad cases"
+    [eco_cases]="ECO repair's global-route checks fail on their overflowing cases"
     [early]="signoff early on the placed database"
 )
 
@@ -96,6 +97,7 @@ step coverage signoff_verdict $logs/signoff-coverage -j 2 --only coverage &
 step mutants signoff_verdict $logs/signoff-mutants -j 4 --only mutants &
 step fourstate make fourstate &
 step hold_trim_cases make hold-trim-cases &
+step eco_cases make eco-cases &
 flow_branch &
 wait
 

@@ -1,0 +1,48 @@
+#!/bin/sh
+# Cases of the ECO repair's global-route checks (flow/eco.tcl, GUIDES), on
+# the small block of global_route.tcl: each path must pass 50 nets across
+# the die and stop on its own message with 1,500, which overflow the tracks
+# that cross it. PLATFORM_DIR is the seven-layer platform (make tech).
+work=$(mktemp -d)
+passed=0
+failed=0
+
+run_case() {
+    name=$1 nets=$2 touched=$3 expected=$4
+    mkdir -p "$work/$name"
+    if CASE_NETS=$nets CASE_TOUCHED=$touched CASE_WORK="$work/$name" timeout 600 \
+        openroad -threads 2 -no_init -exit -no_splash tests/cases/eco/global_route.tcl > "$work/$name.log" 2>&1; then
+        status=0
+    else
+        status=1
+    fi
+    if [ "$expected" = pass ]; then
+        if [ $status -eq 0 ] && grep -q "^CASE: global route ended without an error" "$work/$name.log"; then
+            echo "case $name: passes"
+            passed=$((passed + 1))
+        else
+            echo "case $name: failed, it must pass:"
+            tail -20 "$work/$name.log"
+            failed=$((failed + 1))
+        fi
+    elif [ $status -ne 0 ] && grep -q "$expected" "$work/$name.log"; then
+        echo "case $name: fails on '$expected'"
+        grep "$expected" "$work/$name.log" | head -1
+        passed=$((passed + 1))
+    else
+        echo "case $name: must fail on '$expected', but did not:"
+        tail -20 "$work/$name.log"
+        failed=$((failed + 1))
+    fi
+}
+
+# At or under the limit: the incremental route and its marker check.
+run_case incremental_clear 50 10 pass
+run_case incremental_overflow 1500 10 "ERROR FLW-0606"
+# Over the limit: the global route of the whole netlist.
+run_case whole_clear 50 1001 pass
+run_case whole_overflow 1500 1001 "ERROR FLW-0607"
+
+rm -rf "$work"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
