@@ -131,8 +131,10 @@ A register-port reset in the last two ``cfg_clk`` cycles before the acknowledge 
 raise ``cfg_ack`` with ``cfg_rdata`` 0, or turn ``cfg_rdata`` to 0 while ``cfg_ack`` is still
 high: the ``clk`` side cleared the read data while the acknowledge was still in its
 synchronizer. The bench's register-port reset test now covers it and fails on release 1.1's
-RTL. The RTL since (plan, RTL freeze) has no reset on the read data register. That RTL is being
-laid out again (run F14), and until a release comes from it, a top level that asserts
+RTL. The RTL since (plan, RTL freeze) has no reset on the read data register. Its layout, run
+F14, is routed with one router fault, and LVS and DRC pass on it. It misses setup by 11.6 ps at
+SS and the slew limit at 10 pins, so no release comes from it yet (README). Until one does, a
+top level that asserts
 ``cfg_rst_n`` alone must discard a read that meets the reset.
 
 Views

@@ -567,14 +567,27 @@ count is the detailed router's own violation count.
        read no report and passed, though 95 GCell edges were over capacity (up to 199 tracks);
        its ECO route was stopped by hand. Cause: the global router counts the routed wires as
        blockages. Repaired a third time at 305f9b2, with every signal wire removed and a
-       global route of the whole netlist: no overflow, 1,011,997 um
-     - ECO repair (guides met)
-     - +0.4 (ECO estimate)
-     -
-     - +5.0 (FF, ECO estimate)
+       global route of the whole netlist: no overflow, 1,011,997 um; ECO route at 90fc748 (25
+       passes, 4 h 7 min, 1 fault), Vt-swap and final stages, GDS, sign-off run (SIGNOFF FAIL
+       under F12's pending list), views and own scripts at 90fc748; 10 pins over the slew limit
+       at SS
+     - sign-off
+     - -11.6
+     - -72.6
+     - +4.3 (FF)
      - 0 (global route)
-     - 43 (router, before the ECO)
-     - 62,039 synthesized, 22,624 um2 at global route; 2,367 hold buffers after the ECO repair
+     - 1 (router); LVS and DRC clean
+     - 62,027 synthesized (sign-off), 67,856 cells placed and routed; 2,435 hold buffers
+   * - RF1
+     - probe: the route fix stage on a copy of F14's ECO route, the fault's two nets routed
+       again with every other wire kept: 30, 2, 2, 1, 1 violations in five passes, stopped
+     - probe
+     -
+     -
+     -
+     -
+     - 1 (after pass 5)
+     -
    * - HT1
      - trial of the hold trim stage's driver on F14's global-route database, with the global
        route's estimate written as SPEF in place of an extraction: 2,723 hold buffers, 470
@@ -604,8 +617,8 @@ Records:
   area, C12 with the ECO's reroute through sign-off (F9, F9f), the routes with held wires
   (H1 to H3, D1, D2), the Vt swaps through sign-off (F10), the hold swaps (F11, F12), the
   clean rebuild's first part (R1), the hold buffers that the routed timing does not need
-  (HS1), the ECO's route in 25 passes (F13), the present RTL's layout so far (F14) and the hold
-  trim stage with its trial (HT1)
+  (HS1), the ECO's route in 25 passes (F13), the present RTL's layout through sign-off (F14, RF1) and
+  the hold trim stage with its trial (HT1)
 - ``f6_route.txt``: excerpts of F6's routing log and clock-slew figures
 - ``f8_route.txt``: excerpts of F8's routing, extraction and ECO repair, and its clock-slew
   figures
@@ -624,5 +637,8 @@ Records:
   scripts', views' and hold-buffer count's result lines, with F11's hold step and sign-off
   lines
 - ``f12_hold_surplus.txt``: the hold-buffer probes on F12 and on F9's global route (HS1)
-- ``f14_route.txt``: excerpts of F14's global route, routing, hold trim and first ECO repair
+- ``f14_route.txt``: excerpts of F14's global route, routing, hold trim, ECO repairs, ECO
+  route, Vt-swap and final stages
+- ``f14_signoff.txt``: F14's sign-off run and the own scripts', views' and hold-buffer count's
+  result lines
 - ``signoff.csv``: the main figures of the last whole run, written by ``signoff run --record``

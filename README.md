@@ -8,49 +8,41 @@ lane would overflow. A drain port returns finished lines and can empty them. The
 flat hardened macro, `mahseer_are`, on ASAP7 with a seven-layer stack (M1 to M7) at 850 MHz,
 with 12 SRAM macros.
 
-<img src="runs/routed.png" width="360" alt="routed layout of run F12: signal wires on M2 to M7 over the cells and macros">
+<img src="runs/routed.png" width="360" alt="routed layout of run F14: signal wires on M2 to M7 over the cells and macros">
 
-The picture is the routed design of run F12 (see [runs](runs/README.rst)): the west band with
+The picture is the routed design of run F14, the present RTL (see [runs](runs/README.rst)): the west band with
 the update pins, ingress buffer and lanes, column A (mirrored), the 38 um centre strip, column B
 and the east band with the drain port. M5 and M7 (pink) carry the strip's buses north to south,
 and M6 (blue) crosses the macro columns.
 
-**The block is not signed off. Release 1.1 goes out from run F12, the best routed database,
-with every miss listed** ([doc/release.rst](doc/release.rst); git tag `release-1.1`). The latest whole `signoff run`
-is on F12: F9's database (the ECO stage's repair of F8 and its full reroute) taken through the
-Vt-swap stage, the final stage and GDS at commits da5504f and 0e04f96. It ends SIGNOFF OPEN,
-with 25 checks passed and routing, DRC and LVS open, each on a row of `signoff/pending`. Under the
-release bars it ends SIGNOFF FAIL, as it must while anything is open.
+**The block is not signed off.** Release 1.1 goes out from run F12 ([doc/release.rst](doc/release.rst);
+git tag `release-1.1`), the layout of the RTL before its last change: the register port's read
+data register no longer has a reset (see RTL freeze). Run F14 is the layout of the present RTL.
 
-**The RTL has changed since release 1.1**: the register port's read data register no longer
-has a reset (see RTL freeze). F12 is the layout of the RTL before that change, and every
-layout figure below is F12's. The layout of the present RTL, run F14, is `make signoff` from an
-empty build folder ([runs](runs/README.rst) gives the stage that it has reached). Until it has
-been signed off, no database of the present RTL has been laid out whole.
+**Run F14** (`make` from an empty build folder at commit 3952f97, continued stage by stage up
+to commit 90fc748, with the flow's scripts as at 305f9b2; [runs](runs/README.rst), closure
+record): its ECO route left 1 router fault after 25 passes (F12: 47), and LVS and the kit's DRC
+(on the 94 of 468 windows that sign-off samples) find nothing on it. It misses setup at SS by 11.6 ps (11 endpoints) and the slew limit at 10 pins at SS
+(worst 356.8 ps against 320 ps), both on wires that the ECO's full reroute made longer than the
+global route that its repair timed. Its hold meets (+4.3 ps at FF). The project's clock-tree
+slew script finds one clock pin at 82.0 ps at SS against 80 ps, and sign-off's clocks check 3 clock
+pins over 60 ps at TT (worst 77.9 ps), the worst at the same pin of the ingress buffer. F14 holds 2,435 hold buffers
+(F12: 2,538).
 
-What is open in F12: the router leaves 47 violations in the centre strip, 6 of them shorts. LVS finds
-5 shorts and the kit's deck one M2 corner-spacing error there. Half of the faults lie in two
-6 um squares beside bank 2's pin edges.
+`signoff run signoff/mahseer_are.toml -j 8 --record` ran whole on F14 at commit 90fc748 and
+ended SIGNOFF FAIL, since its pending list was still F12's. Slack and electrical failed on
+F14's misses, clocks on the clock-pin slew at TT. Routing failed on its one fault. LVS and DRC failed only on F12's rows, under
+which nothing failed. `signoff/pending` now holds one row for each item that failed on F14
+(commits 7497f47 and the next). No whole run has judged that list yet. The run's result lines are in
+`runs/f14_signoff.txt`.
 
-Timing meets at every corner and in both modes: setup +6.8 ps at SS, +122.1 ps at TT and
-+179.2 ps at FF; hold +11.8 ps at SS, +10.2 ps at TT and +6.2 ps at FF; no signal pin over the slew limit
-(worst 302.5 ps at SS against 320 ps). The Vt-swap stage got there with no wire moved: 11 LVT
-cells to their SLVT twins for setup and slew, and 37 cells one Vt slower (to the kit's RVT) for
-hold, at a margin of 6 ps kept for a top level's flat timing. The clocks check passes (worst
-clock pin 44.6 ps at TT against 60 ps; port registers within 48.0 ps of the mean against
-58.8 ps), and so does the project's clock-tree slew script (worst 66.4 ps against 80 ps).
-Parasitics, power, the IR drop, equivalence, the bench, coverage and mutants pass. The seven
-hand-off views of F12 were written and all read back.
-
-Routing, LVS and DRC went into `signoff/pending` after four kinds of fix had not cleared the
-faults: the pin-edge keep-out, the ECO's full reroute (F9), the route of the faults' nets with
-the other wires kept (four tries), and probes H1 to H3, D1 and D2, which held the other wires
-as special wiring or ran single router passes. The next fix is at placement.
-See [runs/closure.rst](runs/closure.rst).
+Next: a repair on F14's routed extraction, buffering and sizing the slow and slow-slew nets.
+Its change is small enough for the ECO route to keep every other wire.
 
 ## Targets and results
 
-Figures are from run F12 unless the row says otherwise: tree C12 (the tree stage of commit
+This table is release 1.1's, run F12 (the RTL before its last change); run F14's figures are
+above and in `runs/f14_signoff.txt`. Figures are from run F12 unless the row says otherwise: tree C12 (the tree stage of commit
 e78dd3c with the branch length that the flow sets by default since bb18176) and its global
 route, routed by `make signoff` at commit e600599 (run F8), repaired by the ECO stage and
 routed again in full by `make signoff` at commit 1b16f4b (run F9), then the Vt-swap stage, the
@@ -149,26 +141,26 @@ Closed in F12: hold (+6.2 ps at FF, with 6 ps kept as margin in the stage's own 
 the same stage taking 37 cells one Vt slower.
 
 Open, with the next step for each:
-- the layout of the present RTL (F14): routed with 43 router violations and repaired by the
-  ECO (setup +0.4 ps, hold +5.0 ps at FF on its estimates). The global route of the repaired
-  netlist ends without overflow (commit 305f9b2; see the closure record). Next: the full
-  reroute (about four hours), the Vt-swap and final stages, sign-off, own scripts and views.
-- routing faults, LVS shorts and one M2.S.6 error (47, 5 and 1 in F9 to F12), now pending: 24
-  of the faults lie in two 6 um squares beside bank 2's pin edges, where four select buffers of
-  the capture mux (33 sinks each) and the read data of banks 2 and 3 meet. The ECO's route now
-  runs up to 25 passes, which took F9's repaired database from 47 router violations to 7 (run
-  F13, not signed off). Next: a placement that gives the select buffers fewer sinks or keeps
-  the density lower beside the pin edges, judged by a route.
-- hold buffers: 2,538 in F12 (F4n: 1,858), above the target of about 2,000. The flow now has
-  a hold-trim stage that finds such buffers on the routed extraction, and the ECO's repair
-  removes them first. On F14 it listed 369 of 2,723, and the ECO's repair added 13 back, so
-  2,367 remain before the Vt-swap stage; the routed count comes once F14 is routed again.
+- the layout of the present RTL (F14): setup -11.6 ps at SS and 10 pins over the slew limit
+  after the ECO's full reroute and the Vt-swap stage, one clock pin at 82.0 ps at SS (own
+  script), one router fault (M3 corner spacing beside bank 2's pin edge). A route fix of the
+  fault's two nets with every other wire kept (probe RF1, commit 90fc748's
+  `flow/route_fix.tcl` on a copy of F14's ECO route) went 30, 2, 2, 1 and 1 in its first five
+  passes and was stopped after 73 minutes. Next: the repair on the routed extraction above, then
+  sign-off whole with the present pending list.
+- hold buffers: 2,435 in F14 (F12: 2,538; F4n: 1,858), above the target of about 2,000. The
+  hold trim stage removed 369 ahead of the ECO's repair; the ECO's repair added 13 and the
+  Vt-swap stage moved 73 gates one Vt slower instead of adding buffers.
+- the ECO repair's global-route checks: FLW-0606 and FLW-0607 fail on their overflowing small
+  blocks (`make eco-cases`, in CI); FLW-0605 (an unread marker) has no bad case. The hold trim's
+  Tcl sessions (`flow/hold_surplus.tcl`, `flow/hold_removal.tcl`) have not been seen to fail on
+  bad input.
 - a clean `make signoff` from one commit. F8's routing took 3 h 26 min and F13's ECO route
   in 25 passes 3 h 50 min at twelve threads, so the whole chain takes about twelve hours, more than a working
   day; the stages are kept by content, so a run goes on from the last stage built. Its first
   part ran (R1, commit 7a566ac, empty build folder): every database up to the tree equal byte
   for byte to F12's own, and the global route equal in its log, guides and DEF. It stopped
-  before detailed routing. F14 is the next such run.
+  before detailed routing. F14 ran from an empty build folder but at several commits.
 
 ## Using it
 
@@ -179,7 +171,7 @@ ASAP7 kit.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: what CI runs (sign-off of the sources, bench, coverage and mutants, the four-state check, the flow through global placement with its checks, the bad cases of the flow's own checks and of the hold trim, and the early sign-off), the independent steps side by side; 1,025 s in a clean run at commit 10c5113 on the otherwise idle build machine, 1,363 s at commit 0e04f96 beside two sign-off runs |
+| `.ci/run` | the test command: what CI runs (sign-off of the sources, bench, coverage and mutants, the four-state check, the flow through global placement with its checks, the bad cases of the flow's own checks, of the hold trim and of the ECO repair's global-route checks, and the early sign-off), the independent steps side by side; 1,025 s in a clean run at commit 10c5113 on the otherwise idle build machine, 1,363 s at commit 0e04f96 beside two sign-off runs, 1,347 s at commit 2356dea beside an ECO route |
 | `make tech` | builds the seven-layer platform from the installed kit under build/tech |
 | `make flow-place` | synthesis, floorplan, macros, pins, grid, taps, scan, placement |
 | `make flow-gds views` | clock trees, routing, final database, GDS, LEF and Liberty abstracts |
