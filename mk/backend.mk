@@ -28,7 +28,7 @@ signoff-run: signoff/power_sources.toml
 # CLOCK TREES, ROUTING AND ECO
 flow-cts: $(BUILD)/4_1_cts.odb
 flow-route: $(BUILD)/5_2_detail_route.odb
-flow-eco: $(BUILD)/5_5_vt_swap.odb
+flow-eco: $(BUILD)/5_8_vt_swap.odb
 
 $(BUILD)/4_1_cts.odb: $(PLACED) $(call src,flow/cts.tcl flow/cts_branches.tcl) $(BACKEND_COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -89,13 +89,34 @@ endif
 $(BUILD)/5_5_vt_swap.odb: $(ROUTED) $(call src,flow/vt_swap.tcl flow/rvt.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/5_5_vt_swap.log flow/vt_swap.tcl
 
+# LATE REPAIR AND ROUTE
+# What the Vt swaps leave is repaired on the routed extraction by buffering
+# and sizing, and only the nets that the repair touches are routed again,
+# from the guides of a global route of the repaired netlist, with every
+# other wire kept. The last route's faults are routed again with them. The
+# Vt swaps then run once more on the new route's extraction.
+ifeq ($(ROUTE_FIX),1)
+ROUTE_DRC = $(BUILD)/reports/route_fix_drc.rpt
+else
+ROUTE_DRC = $(BUILD)/reports/eco_drc.rpt
+endif
+
+$(BUILD)/5_6_late_repair.odb: $(BUILD)/5_5_vt_swap.odb $(call src,flow/late_repair.tcl flow/late_procs.tcl flow/eco_procs.tcl flow/wire_rc.tcl) $(BACKEND_COMMON)
+	ROUTE_DRC=$(ROUTE_DRC) STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_6_late_repair.log flow/late_repair.tcl
+
+$(BUILD)/5_7_late_route.odb: $(BUILD)/5_6_late_repair.odb $(call src,flow/late_route.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
+	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_7_late_route.log flow/late_route.tcl
+
+$(BUILD)/5_8_vt_swap.odb: $(BUILD)/5_7_late_route.odb $(call src,flow/vt_swap.tcl flow/rvt.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
+	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/5_8_vt_swap.log flow/vt_swap.tcl
+
 # FINAL DATABASE AND GDS
 # KLayout resolves the LEF paths of its technology file from the DEF's
 # folder, so the file is written for that folder.
 flow-final: $(FINAL)/final.odb
 flow-gds: $(FINAL)/final.gds
 
-$(FINAL)/final.odb: $(BUILD)/5_5_vt_swap.odb $(call src,flow/final.tcl flow/rvt.tcl) $(BACKEND_COMMON)
+$(FINAL)/final.odb: $(BUILD)/5_8_vt_swap.odb $(call src,flow/final.tcl flow/rvt.tcl) $(BACKEND_COMMON)
 	@mkdir -p $(FINAL)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
 

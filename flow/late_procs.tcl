@@ -1,0 +1,279 @@
+# Procedures of the late repair (flow/late_repair.tcl): the clock pins over
+# the slew limit, the nets at the last route's faults, and the cells and
+# nets that the repair changes. The legalization and the list of touched
+# nets follow the ECO's repair (flow/eco.tcl), which holds the same steps
+# inline.
+
+proc pin_name {iterm} {
+  return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc is_tree_cell {inst} {
+  return [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]
+}
+
+# CLOCK TREE
+# The net above a clock net: the input net of its driver when that is a
+# buffer. The origin of a net is the first net above it that no buffer
+# drives (a port's net, or a gate's or an inverter's output), so two nets
+# of one origin carry the same clock with the same gating and polarity.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc clock_origin {net} {
+  while {1} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return [$net getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Register and macro clock pins of the clock nets whose slew exceeds LIMIT
+# at any loaded corner, as {iterm slew}.
+proc slow_clock_sinks {limit} {
+  set sinks {}
+  foreach net [clock_nets] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [is_tree_cell [$iterm getInst]]} continue
+      set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+      if {$slew ne "" && $slew > $limit} {
+        puts [format "clock pin %s on %s: %.1f ps" [pin_name $iterm] [$net getName] $slew]
+        lappend sinks [list $iterm $slew]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Each pin moves to the leaf net of its origin whose buffer stands nearest
+# to it. A leaf net is driven by a buffer and drives no tree cell but the
+# tree builder's dummy loads (clkload*). A pin whose present driver is
+# nearer than any such leaf stays, and is reported.
+proc move_clock_sinks {sinks} {
+  if {[llength $sinks] == 0} { return }
+  set leaves {}
+  foreach net [clock_nets] {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[is_tree_cell [$iterm getInst]] && ![string match clkload* [[$iterm getInst] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf} continue
+    lassign [$driver getLocation] x y
+    lappend leaves [list $net [clock_origin $net] $x $y]
+  }
+  foreach sink $sinks {
+    lassign $sink iterm slew
+    set net [$iterm getNet]
+    set origin [clock_origin $net]
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    lassign [[clock_driver $net] getLocation] x y
+    set best ""
+    set best_distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+    foreach leaf $leaves {
+      lassign $leaf other other_origin x y
+      if {$other_origin ne $origin || [$other getName] eq [$net getName]} continue
+      set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+      if {$distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "clock pin [pin_name $iterm]: no leaf of its origin $origin nearer than its driver, left on [$net getName]"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "clock pin %s: moved from %s to %s, whose buffer stands %.1f um away" \
+      [pin_name $iterm] [$net getName] [$best getName] [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+  }
+}
+
+# ROUTING FAULTS
+# The signal nets that the router's report names, and those of every pin
+# within MARGIN (database units) of a fault's box, as a dict name -> net.
+# A line of the report that names a net which the database lacks stops
+# the stage.
+proc fault_area_nets {report margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  set boxes {}
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set faults [regexp -all -line {^\s*violation type:} $text]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+        if {$net eq "NULL"} { utl::error FLW 1011 "Net $name of $report is not in the database." }
+        if {![$net isSpecial]} { dict set nets [$net getName] $net }
+      }
+    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}]
+    }
+  }
+  if {[llength $boxes] != $faults} {
+    utl::error FLW 1012 "$report holds $faults faults and [llength $boxes] boxes."
+  }
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {$x1 - $margin}]
+    set y1 [expr {$y1 - $margin}]
+    set x2 [expr {$x2 + $margin}]
+    set y2 [expr {$y2 + $margin}]
+    foreach inst [$block getInsts] {
+      set inst_box [$inst getBBox]
+      if {[$inst_box xMax] < $x1 || [$inst_box xMin] > $x2 || [$inst_box yMax] < $y1 || [$inst_box yMin] > $y2} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found || $x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# CHANGED CELLS AND NETS
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {pin_name $iterm}]]
+}
+
+proc snapshot_cells {} {
+  global cells_before
+  set cells_before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [list [$box xMin] [$box yMin] [$box xMax]]]
+  }
+}
+
+proc snapshot_pins {} {
+  global pins_before
+  set pins_before [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Only new and resized cells move in legalization: every unchanged cell is
+# LOCKED around it (with every cell free, the ECO's legalization moved 404
+# unchanged ones in run F5, see flow/eco.tcl).
+proc legalize_changed {} {
+  global cells_before
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [dict get $cells_before $name] location master
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# A net is touched when its pins changed, when one of its cells is new,
+# resized or moved, when it is in EXTRA, or when it has a pin on a cell in
+# the same row within 0.5 um of a new, resized, moved or removed cell: the router
+# chooses a pin's access with its neighbours in the row (flow/eco.tcl).
+proc touched_nets {extra} {
+  global cells_before pins_before
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set touched $extra
+  set classes [dict create]
+  set eco_insts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $cells_before $name]} {
+      if {![regexp {^[a-z_]+} $name class]} { set class other }
+      dict incr classes "new $class"
+      lappend eco_insts $inst
+      continue
+    }
+    lassign [dict get $cells_before $name] location old_master
+    if {$old_master ne $master} {
+      dict incr classes resized
+      lappend eco_insts $inst
+    } elseif {$location ne [$inst getLocation]} {
+      dict incr classes moved
+      lappend eco_insts $inst
+    }
+  }
+  dict for {class count} $classes {
+    puts "late repair cells $class: $count"
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  set bucket [expr {2 * $dbu}]
+  set margin [expr {$dbu / 2}]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set b [expr {[$box xMin] / $bucket}]} {$b <= [$box xMax] / $bucket} {incr b} {
+      dict lappend rows "[$box yMin],$b" $inst
+    }
+  }
+  set boxes {}
+  foreach inst $eco_insts {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax]]
+  }
+  set removed 0
+  dict for {name entry} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend boxes [lindex $entry 2]
+      incr removed
+    }
+  }
+  set neighbours [dict create]
+  foreach box $boxes {
+    lassign $box x_min y_min x_max
+    set low [expr {$x_min - $margin}]
+    set high [expr {$x_max + $margin}]
+    for {set b [expr {$low / $bucket}]} {$b <= $high / $bucket} {incr b} {
+      if {![dict exists $rows "$y_min,$b"]} continue
+      foreach other [dict get $rows "$y_min,$b"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $low || [$other_box xMin] > $high} continue
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+  dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  puts "late repair: [llength $eco_insts] new, resized or moved cells and $removed removed ones, [dict size $neighbours] cells beside them"
+  return $touched
+}
