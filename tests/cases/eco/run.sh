@@ -2,22 +2,25 @@
 # Cases of the ECO repair's global-route checks (flow/eco.tcl, GUIDES), on
 # the small block of global_route.tcl: each path must pass 50 nets across
 # the die and stop on its own message with 1,500, which overflow the tracks
-# that cross it. PLATFORM_DIR is the seven-layer platform (make tech).
+# that cross it. Then cases of the late repair's and late route's checks on
+# the small block of late.tcl. PLATFORM_DIR is the seven-layer platform
+# (make tech).
 work=$(mktemp -d)
 passed=0
 failed=0
 
+# run_case NAME NETS TOUCHED-OR-KIND EXPECTED [SCRIPT]
 run_case() {
-    name=$1 nets=$2 touched=$3 expected=$4
+    name=$1 nets=$2 touched=$3 expected=$4 script=${5:-global_route.tcl}
     mkdir -p "$work/$name"
-    if CASE_NETS=$nets CASE_TOUCHED=$touched CASE_WORK="$work/$name" timeout 600 \
-        openroad -threads 2 -no_init -exit -no_splash tests/cases/eco/global_route.tcl > "$work/$name.log" 2>&1; then
+    if CASE_NETS=$nets CASE_TOUCHED=$touched CASE_KIND=$touched CASE_WORK="$work/$name" timeout 600 \
+        openroad -threads 2 -no_init -exit -no_splash tests/cases/eco/$script > "$work/$name.log" 2>&1; then
         status=0
     else
         status=1
     fi
     if [ "$expected" = pass ]; then
-        if [ $status -eq 0 ] && grep -q "^CASE: global route ended without an error" "$work/$name.log"; then
+        if [ $status -eq 0 ] && grep -qE "^CASE: (global route )?ended without an error" "$work/$name.log"; then
             echo "case $name: passes"
             passed=$((passed + 1))
         else
@@ -42,6 +45,12 @@ run_case incremental_overflow 1500 10 "ERROR FLW-0606"
 # Over the limit: the global route of the whole netlist.
 run_case whole_clear 50 1001 pass
 run_case whole_overflow 1500 1001 "ERROR FLW-0607"
+# The late repair's and late route's checks.
+run_case late_faults 50 faults pass late.tcl
+run_case late_faults_bad 50 faults_bad "ERROR FLW-1012" late.tcl
+run_case late_guides 50 guides pass late.tcl
+run_case late_guides_missing 50 guides_missing "ERROR FLW-1024" late.tcl
+run_case late_guides_overflow 1500 guides "ERROR FLW-1003" late.tcl
 
 rm -rf "$work"
 echo "$passed passed, $failed failed"
