@@ -28,7 +28,7 @@ signoff-run: signoff/power_sources.toml
 # CLOCK TREES, ROUTING AND ECO
 flow-cts: $(BUILD)/4_1_cts.odb
 flow-route: $(BUILD)/5_2_detail_route.odb
-flow-eco: $(BUILD)/5_8_vt_swap.odb
+flow-eco: $(SWAPPED)
 
 $(BUILD)/4_1_cts.odb: $(PLACED) $(call src,flow/cts.tcl flow/cts_branches.tcl) $(BACKEND_COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -94,7 +94,11 @@ $(BUILD)/5_5_vt_swap.odb: $(ROUTED) $(call src,flow/vt_swap.tcl flow/rvt.tcl flo
 # and sizing, and only the nets that the repair touches are routed again,
 # from the guides of a global route of the repaired netlist, with every
 # other wire kept. The last route's faults are routed again with them. The
-# Vt swaps then run once more on the new route's extraction.
+# Vt swaps then run once more on the new route's extraction. On F14 (run
+# F15, commit dfc77a0) the route of 611 nets left 170 router violations
+# after 15 passes (F14: 1) and setup at -18.5 ps after the Vt swaps (F14:
+# -11.6 ps), so these stages run only with LATE_REPAIR=1, and the final
+# stage takes the first Vt swaps' database.
 ifeq ($(ROUTE_FIX),1)
 ROUTE_DRC = $(BUILD)/reports/route_fix_drc.rpt
 else
@@ -116,7 +120,13 @@ $(BUILD)/5_8_vt_swap.odb: $(BUILD)/5_7_late_route.odb $(call src,flow/vt_swap.tc
 flow-final: $(FINAL)/final.odb
 flow-gds: $(FINAL)/final.gds
 
-$(FINAL)/final.odb: $(BUILD)/5_8_vt_swap.odb $(call src,flow/final.tcl flow/rvt.tcl) $(BACKEND_COMMON)
+ifeq ($(LATE_REPAIR),1)
+SWAPPED = $(BUILD)/5_8_vt_swap.odb
+else
+SWAPPED = $(BUILD)/5_5_vt_swap.odb
+endif
+
+$(FINAL)/final.odb: $(SWAPPED) $(call src,flow/final.tcl flow/rvt.tcl) $(BACKEND_COMMON)
 	@mkdir -p $(FINAL)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
 
