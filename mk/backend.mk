@@ -28,6 +28,13 @@ signoff-run: signoff/power_sources.toml
 # CLOCK TREES, ROUTING AND ECO
 flow-cts: $(BUILD)/4_1_cts.odb
 flow-route: $(BUILD)/5_2_detail_route.odb
+# The database that the final stage takes (see LATE REPAIR AND ROUTE).
+ifeq ($(LATE_REPAIR),1)
+SWAPPED = $(BUILD)/5_8_vt_swap.odb
+else
+SWAPPED = $(BUILD)/5_5_vt_swap.odb
+endif
+
 flow-eco: $(SWAPPED)
 
 $(BUILD)/4_1_cts.odb: $(PLACED) $(call src,flow/cts.tcl flow/cts_branches.tcl) $(BACKEND_COMMON)
@@ -119,12 +126,6 @@ $(BUILD)/5_8_vt_swap.odb: $(BUILD)/5_7_late_route.odb $(call src,flow/vt_swap.tc
 # folder, so the file is written for that folder.
 flow-final: $(FINAL)/final.odb
 flow-gds: $(FINAL)/final.gds
-
-ifeq ($(LATE_REPAIR),1)
-SWAPPED = $(BUILD)/5_8_vt_swap.odb
-else
-SWAPPED = $(BUILD)/5_5_vt_swap.odb
-endif
 
 $(FINAL)/final.odb: $(SWAPPED) $(call src,flow/final.tcl flow/rvt.tcl) $(BACKEND_COMMON)
 	@mkdir -p $(FINAL)
