@@ -588,6 +588,19 @@ count is the detailed router's own violation count.
      -
      - 1 (after pass 5)
      -
+   * - F15
+     - F14's Vt-swap database through the late repair (setup +10.3 ps and no slew miss on its
+       estimates; 86 cells new or resized, three clock pins moved, 611 nets touched) and the
+       late route of those nets with every other wire kept (16 passes, 2 h 28 min, 13,911
+       violations after the first), then the Vt swaps again and the final stage, at dfc77a0;
+       not signed off. The late stages now run only with ``LATE_REPAIR=1``
+     - final
+     - -18.5
+     - -104.9
+     - +6.1 (FF)
+     - 0 (global route)
+     - 170 (router), 162 in the centre strip
+     -
    * - HT1
      - trial of the hold trim stage's driver on F14's global-route database, with the global
        route's estimate written as SPEF in place of an extraction: 2,723 hold buffers, 470
@@ -617,8 +630,8 @@ Records:
   area, C12 with the ECO's reroute through sign-off (F9, F9f), the routes with held wires
   (H1 to H3, D1, D2), the Vt swaps through sign-off (F10), the hold swaps (F11, F12), the
   clean rebuild's first part (R1), the hold buffers that the routed timing does not need
-  (HS1), the ECO's route in 25 passes (F13), the present RTL's layout through sign-off (F14, RF1) and
-  the hold trim stage with its trial (HT1)
+  (HS1), the ECO's route in 25 passes (F13), the present RTL's layout through sign-off (F14, RF1),
+  the repair on the routed extraction (F15) and the hold trim stage with its trial (HT1)
 - ``f6_route.txt``: excerpts of F6's routing log and clock-slew figures
 - ``f8_route.txt``: excerpts of F8's routing, extraction and ECO repair, and its clock-slew
   figures
@@ -641,4 +654,5 @@ Records:
   route, Vt-swap and final stages
 - ``f14_signoff.txt``: F14's sign-off run and the own scripts', views' and hold-buffer count's
   result lines
+- ``f15_route.txt``: excerpts of F15's late repair, late route, second Vt swaps and final stage
 - ``signoff.csv``: the main figures of the last whole run, written by ``signoff run --record``
