@@ -36,8 +36,12 @@ which nothing failed. `signoff/pending` now holds one row for each item that fai
 (commits 7497f47 and the next). No whole run has judged that list yet. The run's result lines are in
 `runs/f14_signoff.txt`.
 
-Next: a repair on F14's routed extraction, buffering and sizing the slow and slow-slew nets.
-Its change is small enough for the ECO route to keep every other wire.
+A repair on F14's routed extraction followed (run F15, commit dfc77a0, `LATE_REPAIR=1`): it
+met its estimates (setup +10.3 ps, no slew miss, the three clock pins moved to nearer leaves),
+but the route of its 611 touched nets with every other wire kept left 170 router faults, 162
+of them in the centre strip, and setup at -18.5 ps after the Vt swaps. F14 stays the layout of
+the present RTL. Next: room in the centre strip (fewer sinks for each select buffer, a lower
+density beside the banks' pin edges), which needs the chain from placement to routing again.
 
 ## Targets and results
 
@@ -146,13 +150,15 @@ Open, with the next step for each:
   script), one router fault (M3 corner spacing beside bank 2's pin edge). A route fix of the
   fault's two nets with every other wire kept (probe RF1, commit 90fc748's
   `flow/route_fix.tcl` on a copy of F14's ECO route) went 30, 2, 2, 1 and 1 in its first five
-  passes and was stopped after 73 minutes. Next: the repair on the routed extraction above, then
-  sign-off whole with the present pending list.
+  passes and was stopped after 73 minutes. The repair on the routed extraction with the
+  touched nets routed among the kept wires (F15) left 170 faults in the centre strip. Next:
+  room in the centre strip, from placement on.
 - hold buffers: 2,435 in F14 (F12: 2,538; F4n: 1,858), above the target of about 2,000. The
   hold trim stage removed 369 ahead of the ECO's repair; the ECO's repair added 13 and the
   Vt-swap stage moved 73 gates one Vt slower instead of adding buffers.
 - the ECO repair's global-route checks: FLW-0606 and FLW-0607 fail on their overflowing small
-  blocks (`make eco-cases`, in CI); FLW-0605 (an unread marker) has no bad case. The hold trim's
+  blocks, and the late stages' FLW-1012, FLW-1024 and FLW-1003 on theirs (`make eco-cases`, in
+  CI); FLW-0605 (an unread marker) has no bad case, nor have the late stages' other errors. The hold trim's
   Tcl sessions (`flow/hold_surplus.tcl`, `flow/hold_removal.tcl`) have not been seen to fail on
   bad input.
 - a clean `make signoff` from one commit. F8's routing took 3 h 26 min and F13's ECO route
@@ -171,7 +177,7 @@ ASAP7 kit.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: what CI runs (sign-off of the sources, bench, coverage and mutants, the four-state check, the flow through global placement with its checks, the bad cases of the flow's own checks, of the hold trim and of the ECO repair's global-route checks, and the early sign-off), the independent steps side by side; 1,025 s in a clean run at commit 10c5113 on the otherwise idle build machine, 1,363 s at commit 0e04f96 beside two sign-off runs, 1,347 s at commit 2356dea beside an ECO route |
+| `.ci/run` | the test command: what CI runs (sign-off of the sources, bench, coverage and mutants, the four-state check, the flow through global placement with its checks, the bad cases of the flow's own checks, of the hold trim and of the ECO repair's and late repair's checks, and the early sign-off), the independent steps side by side; 1,025 s in a clean run at commit 10c5113 on the otherwise idle build machine, 1,363 s at commit 0e04f96 beside two sign-off runs, 1,347 s at commit 2356dea beside an ECO route |
 | `make tech` | builds the seven-layer platform from the installed kit under build/tech |
 | `make flow-place` | synthesis, floorplan, macros, pins, grid, taps, scan, placement |
 | `make flow-gds views` | clock trees, routing, final database, GDS, LEF and Liberty abstracts |
@@ -192,6 +198,10 @@ guides: the global router counts routed wires as blockages. The route fix runs o
 converged on this design, so by default the ECO's route goes straight to the Vt-swap stage,
 which swaps LVT gates for their SLVT twins on the last setup and slew misses, and takes gates
 and registers one Vt slower (to the kit's RVT) on the shortest hold paths, and moves no wire.
+With `LATE_REPAIR=1`, a late repair then buffers and sizes on the routed extraction, a late
+route routes only the nets that it touched with every other wire kept, and the Vt-swap stage
+runs again; on F14 that left 170 router faults (run F15), so by default the final stage takes
+the first Vt swaps' database.
 A stage is redone when the content of a source that it reads changes, not when only its date
 does: each source has an MD5 stamp under build/content that is rewritten only when the sum
 changes, so a new checkout over a kept build folder redoes nothing that it does not have to.
