@@ -33,8 +33,12 @@ pins over 60 ps at TT (worst 77.9 ps), the worst at the same pin of the ingress 
 ended SIGNOFF FAIL, since its pending list was still F12's. Slack and electrical failed on
 F14's misses, clocks on the clock-pin slew at TT. Routing failed on its one fault. LVS and DRC failed only on F12's rows, under
 which nothing failed. `signoff/pending` now holds one row for each item that failed on F14
-(commits 7497f47 and the next). No whole run has judged that list yet. The run's result lines are in
-`runs/f14_signoff.txt`.
+(commits 7497f47 and the next). A second whole run at commit 6c1b9a4, on F14's final
+database written again at that commit (the same figures), ended **SIGNOFF OPEN**: 24 checks
+passed, and routing, slack, clocks and electrical are open, each failing item on its row of
+that list; LVS and DRC passed. The own scripts, their cases, the views (run F14, commit
+6c1b9a4) and their cases ran beside it, with the same results as before. Both runs' result
+lines are in `runs/f14_signoff.txt`.
 
 A repair on F14's routed extraction followed (run F15, commit dfc77a0, `LATE_REPAIR=1`): it
 met its estimates (setup +10.3 ps, no slew miss, the three clock pins moved to nearer leaves),
