@@ -1,6 +1,5 @@
 # Procedures of the late repair (flow/late_repair.tcl): the clock pins over
-# the slew limit, the nets at the last route's faults, and the cells and
-# nets that the repair changes. The legalization and the list of touched
+# the slew limit, and the cells and nets that the repair changes. The legalization and the list of touched
 # nets follow the ECO's repair (flow/eco.tcl), which holds the same steps
 # inline.
 
@@ -97,56 +96,6 @@ proc move_clock_sinks {sinks} {
     puts [format "clock pin %s: moved from %s to %s, whose buffer stands %.1f um away" \
       [pin_name $iterm] [$net getName] [$best getName] [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
   }
-}
-
-# ROUTING FAULTS
-# The signal nets that the router's report names, and those of every pin
-# within MARGIN (database units) of a fault's box, as a dict name -> net.
-# A line of the report that names a net which the database lacks stops
-# the stage.
-proc fault_area_nets {report margin} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set nets [dict create]
-  set boxes {}
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set faults [regexp -all -line {^\s*violation type:} $text]
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*srcs:} $line]} {
-      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
-        if {$net eq "NULL"} { utl::error FLW 1011 "Net $name of $report is not in the database." }
-        if {![$net isSpecial]} { dict set nets [$net getName] $net }
-      }
-    } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
-      lappend boxes [lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}]
-    }
-  }
-  if {[llength $boxes] != $faults} {
-    utl::error FLW 1012 "$report holds $faults faults and [llength $boxes] boxes."
-  }
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    set x1 [expr {$x1 - $margin}]
-    set y1 [expr {$y1 - $margin}]
-    set x2 [expr {$x2 + $margin}]
-    set y2 [expr {$y2 + $margin}]
-    foreach inst [$block getInsts] {
-      set inst_box [$inst getBBox]
-      if {[$inst_box xMax] < $x1 || [$inst_box xMin] > $x2 || [$inst_box yMax] < $y1 || [$inst_box yMin] > $y2} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        lassign [$iterm getAvgXY] found x y
-        if {!$found || $x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return $nets
 }
 
 # CHANGED CELLS AND NETS

@@ -1,6 +1,6 @@
 # LATE REPAIR
 # A repair on the routed extraction, after the Vt swaps: the setup, slew and
-# clock-pin slew misses that are left, and the faults of the last route. Its
+# clock-pin slew misses that are left. Its
 # change must stay small enough to be routed with every other wire kept
 # (flow/late_route.tcl), so it repairs only what misses or stands within a
 # small margin of it. In run F14 the Vt swaps left setup at -11.6 ps at SS
@@ -42,20 +42,16 @@ set slow_clock_pins [slow_clock_sinks $clock_pin_limit]
 puts "clock pins over $clock_pin_limit ps at SS: [llength $slow_clock_pins]"
 
 # ROUTING FAULTS
-# The faults that the last route left (its report is ROUTE_DRC). Their
-# nets, and the nets of every pin within 1.5 um of a fault, are routed
-# again: with only the fault's two nets cleared, F14's fault came back in
-# each of five passes (probe RF1), so the router is given the pins beside
-# it too. At F14's fault that is 73 nets (23 of them on macro pins); 3 um
-# would take 282.
-if {![info exists ::env(ROUTE_DRC)] || ![file readable $::env(ROUTE_DRC)]} {
-  utl::error FLW 1001 "No report of the last route (ROUTE_DRC)."
-}
-set fault_nets [fault_area_nets $::env(ROUTE_DRC) [expr {round(1.5 * $dbu)}]]
-puts "routing faults: [dict size $fault_nets] signal nets at or beside the faults of $::env(ROUTE_DRC)"
+# The last route's faults are not routed again here. In run F15 this stage
+# took every net with a pin within 1.5 um of F14's one fault (73 nets, 54
+# of them read data of the banks' macros in the centre strip), and 84 of
+# the 170 faults that its route left lay on such read-data nets; with only
+# the fault's two nets cleared, the fault came back in each of five passes
+# (probe RF1). A fault that a route leaves is mended by the wire patch
+# (flow/wire_patch.tcl).
 
 set list [file rootname $::env(STAGE_OUTPUT)].nets
-if {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && [llength $slow_clock_pins] == 0 && [dict size $fault_nets] == 0} {
+if {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && [llength $slow_clock_pins] == 0} {
   puts "late repair: nothing to repair"
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
   file copy -force $spef [file rootname $::env(STAGE_OUTPUT)].spef
@@ -106,7 +102,7 @@ move_clock_sinks $slow_clock_pins
 
 # LEGALIZE, TOUCHED NETS
 legalize_changed
-set touched [touched_nets $fault_nets]
+set touched [touched_nets [dict create]]
 puts "late repair: [dict size $touched] signal nets touched"
 if {[dict size $touched] > $eco_incremental_limit} {
   utl::error FLW 1002 "The late repair touched [dict size $touched] nets, over the limit of $eco_incremental_limit that a route with the other wires kept takes."

@@ -100,20 +100,13 @@ $(BUILD)/5_5_vt_swap.odb: $(ROUTED) $(call src,flow/vt_swap.tcl flow/rvt.tcl flo
 # What the Vt swaps leave is repaired on the routed extraction by buffering
 # and sizing, and only the nets that the repair touches are routed again,
 # from the guides of a global route of the repaired netlist, with every
-# other wire kept. The last route's faults are routed again with them. The
-# Vt swaps then run once more on the new route's extraction. On F14 (run
-# F15, commit dfc77a0) the route of 611 nets left 170 router violations
-# after 15 passes (F14: 1) and setup at -18.5 ps after the Vt swaps (F14:
-# -11.6 ps), so these stages run only with LATE_REPAIR=1, and the final
+# other wire kept. The Vt swaps then run once more on the new route's
+# extraction. On F14 (run F15, commit dfc77a0) the route of 611 nets left
+# 170 router violations after 15 passes (F14: 1) and setup at -18.5 ps
+# after the Vt swaps (F14: -11.6 ps), so these stages run only with LATE_REPAIR=1, and the final
 # stage takes the first Vt swaps' database.
-ifeq ($(ROUTE_FIX),1)
-ROUTE_DRC = $(BUILD)/reports/route_fix_drc.rpt
-else
-ROUTE_DRC = $(BUILD)/reports/eco_drc.rpt
-endif
-
 $(BUILD)/5_6_late_repair.odb: $(BUILD)/5_5_vt_swap.odb $(call src,flow/late_repair.tcl flow/late_procs.tcl flow/eco_procs.tcl flow/wire_rc.tcl) $(BACKEND_COMMON)
-	ROUTE_DRC=$(ROUTE_DRC) STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_6_late_repair.log flow/late_repair.tcl
+	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_6_late_repair.log flow/late_repair.tcl
 
 $(BUILD)/5_7_late_route.odb: $(BUILD)/5_6_late_repair.odb $(call src,flow/late_route.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_7_late_route.log flow/late_route.tcl

@@ -2,12 +2,6 @@
 # flow/late_procs.tcl) and the late route (flow/late_route.tcl). CASE_NETS
 # nets run from buffers at the west edge of a die 10.8 um square to buffers
 # at the east edge. CASE_KIND picks the check:
-#   faults         fault_area_nets on a report of one fault (nets n0 and
-#                  n1) at n0's driver w0, which must name n0, n1 and the
-#                  nets of the pins within 0.2 um: m0, and n30 and m30 of
-#                  w30, which stands on w0 (the rows repeat after 30);
-#   faults_bad     the same with a second "violation type" line and no
-#                  second box, which must stop on FLW-1012;
 #   guides         the repair's DATABASE, THEN GUIDES section, then the
 #                  route's GUIDES section, as they stand in the flow;
 #   guides_missing the same with a touched net that has no guide, which
@@ -65,26 +59,6 @@ proc section {file first last} {
   set end [expr {$last eq "" ? [string length $text] : [string first "\n# $last\n" $text]}]
   if {$start < 0 || $end < $start} { error "no section $first in $file" }
   return [string range $text $start $end]
-}
-
-if {[string match faults* $kind]} {
-  # Net n0's driver w0 stands at (0.6, 0.54) um; the fault's box lies on
-  # its pins.
-  set handle [open $work/route.rpt w]
-  puts $handle "violation type: Short"
-  puts $handle "\tsrcs: net:n0 net:n1"
-  puts $handle "\tbbox = (0.7000, 0.6500) - (0.7200, 0.6700) on Layer M2"
-  if {$kind eq "faults_bad"} {
-    puts $handle "violation type: Short"
-    puts $handle "\tsrcs: net:n2"
-  }
-  close $handle
-  set nets [fault_area_nets $work/route.rpt [expr {round(0.2 * $dbu)}]]
-  set names [lsort [dict keys $nets]]
-  puts "CASE: fault nets $names"
-  if {$names ne [lsort {m0 n0 n1 m30 n30}]} { error "fault_area_nets named $names, not m0, n0, n1, m30 and n30" }
-  puts "CASE: ended without an error"
-  exit
 }
 
 set touched [dict create]

@@ -46,8 +46,6 @@ run_case incremental_overflow 1500 10 "ERROR FLW-0606"
 run_case whole_clear 50 1001 pass
 run_case whole_overflow 1500 1001 "ERROR FLW-0607"
 # The late repair's and late route's checks.
-run_case late_faults 50 faults pass late.tcl
-run_case late_faults_bad 50 faults_bad "ERROR FLW-1012" late.tcl
 run_case late_guides 50 guides pass late.tcl
 run_case late_guides_missing 50 guides_missing "ERROR FLW-1024" late.tcl
 run_case late_guides_overflow 1500 guides "ERROR FLW-1003" late.tcl
