@@ -120,7 +120,15 @@ $(BUILD)/5_8_vt_swap.odb: $(BUILD)/5_7_late_route.odb $(call src,flow/vt_swap.tc
 flow-final: $(FINAL)/final.odb
 flow-gds: $(FINAL)/final.gds
 
-$(FINAL)/final.odb: $(SWAPPED) $(call src,flow/final.tcl flow/rvt.tcl) $(BACKEND_COMMON)
+# WIRE PATCH
+# Router faults that routing again does not clear are mended by segments
+# added by hand to their nets (flow/wire_patch.tcl); the patch names the
+# shapes that it was drawn against and stops on any other route.
+WIRE_PATCH ?= flow/wire_patch.txt
+$(BUILD)/5_9_wire_patch.odb: $(SWAPPED) $(call src,flow/wire_patch.tcl $(WIRE_PATCH))
+	WIRE_PATCH=$(WIRE_PATCH) STAGE_INPUT=$< STAGE_OUTPUT=$@ openroad -threads 1 -no_init -exit -no_splash -log $(BUILD)/logs/5_9_wire_patch.log flow/wire_patch.tcl
+
+$(FINAL)/final.odb: $(BUILD)/5_9_wire_patch.odb $(call src,flow/final.tcl flow/rvt.tcl) $(BACKEND_COMMON)
 	@mkdir -p $(FINAL)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/6_final.log flow/final.tcl
 

@@ -3,7 +3,8 @@
 # the small block of global_route.tcl: each path must pass 50 nets across
 # the die and stop on its own message with 1,500, which overflow the tracks
 # that cross it. Then cases of the late repair's and late route's checks on
-# the small block of late.tcl. PLATFORM_DIR is the seven-layer platform
+# the small block of late.tcl, and of the wire patch's on that of
+# patch.tcl. PLATFORM_DIR is the seven-layer platform
 # (make tech).
 work=$(mktemp -d)
 passed=0
@@ -49,6 +50,50 @@ run_case whole_overflow 1500 1001 "ERROR FLW-0607"
 run_case late_guides 50 guides pass late.tcl
 run_case late_guides_missing 50 guides_missing "ERROR FLW-1024" late.tcl
 run_case late_guides_overflow 1500 guides "ERROR FLW-1003" late.tcl
+
+# The wire patch's checks (flow/wire_patch.tcl) on the block of patch.tcl.
+# patch_case NAME KIND EXPECTED
+patch_case() {
+    name=$1 kind=$2 expected=$3
+    mkdir -p "$work/$name"
+    if ! CASE_KIND=$kind CASE_WORK="$work/$name" timeout 600 \
+        openroad -threads 1 -no_init -exit -no_splash tests/cases/eco/patch.tcl > "$work/$name.block.log" 2>&1 ||
+       ! grep -q "^CASE: block written" "$work/$name.block.log"; then
+        echo "case $name: its block was not written:"
+        tail -20 "$work/$name.block.log"
+        failed=$((failed + 1))
+        return
+    fi
+    if WIRE_PATCH="$work/$name/patch.txt" STAGE_INPUT="$work/$name/in.odb" STAGE_OUTPUT="$work/$name/out.odb" timeout 600 \
+        openroad -threads 1 -no_init -exit -no_splash flow/wire_patch.tcl > "$work/$name.log" 2>&1; then
+        status=0
+    else
+        status=1
+    fi
+    if [ "$expected" = pass ]; then
+        if [ $status -eq 0 ] && grep -q "^wire patch: n0 gains M3 (1296, 675) to (1296, 999)" "$work/$name.log" && [ -s "$work/$name/out.odb" ]; then
+            echo "case $name: passes"
+            passed=$((passed + 1))
+        else
+            echo "case $name: failed, it must pass:"
+            tail -20 "$work/$name.log"
+            failed=$((failed + 1))
+        fi
+    elif [ $status -ne 0 ] && grep -q "$expected" "$work/$name.log"; then
+        echo "case $name: fails on '$expected'"
+        grep "$expected" "$work/$name.log" | head -1
+        passed=$((passed + 1))
+    else
+        echo "case $name: must fail on '$expected', but did not:"
+        tail -20 "$work/$name.log"
+        failed=$((failed + 1))
+    fi
+}
+patch_case patch_good good pass
+patch_case patch_other_route other_route "ERROR FLW-1104"
+patch_case patch_bad_line bad_line "ERROR FLW-1102"
+patch_case patch_no_net no_net "ERROR FLW-1103"
+patch_case patch_no_file no_file "ERROR FLW-1101"
 
 rm -rf "$work"
 echo "$passed passed, $failed failed"
