@@ -161,8 +161,10 @@ Open, with the next step for each:
   hold trim stage removed 369 ahead of the ECO's repair; the ECO's repair added 13 and the
   Vt-swap stage moved 73 gates one Vt slower instead of adding buffers.
 - the ECO repair's global-route checks: FLW-0606 and FLW-0607 fail on their overflowing small
-  blocks, and the late stages' FLW-1012, FLW-1024 and FLW-1003 on theirs (`make eco-cases`, in
-  CI); FLW-0605 (an unread marker) has no bad case, nor have the late stages' other errors. The hold trim's
+  blocks, the late stages' FLW-1024 and FLW-1003 on theirs, and the wire patch's FLW-1101 to
+  FLW-1104 on theirs (`make eco-cases`, in CI); FLW-0605 (an unread marker) has no bad case, nor
+  have the late stages' other errors or the wire patch's FLW-1105 (a segment that the encoder
+  did not add). The hold trim's
   Tcl sessions (`flow/hold_surplus.tcl`, `flow/hold_removal.tcl`) have not been seen to fail on
   bad input.
 - a clean `make signoff` from one commit. F8's routing took 3 h 26 min and F13's ECO route
@@ -181,7 +183,7 @@ ASAP7 kit.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: what CI runs (sign-off of the sources, bench, coverage and mutants, the four-state check, the flow through global placement with its checks, the bad cases of the flow's own checks, of the hold trim and of the ECO repair's and late repair's checks, and the early sign-off), the independent steps side by side; 1,025 s in a clean run at commit 10c5113 on the otherwise idle build machine, 1,363 s at commit 0e04f96 beside two sign-off runs, 1,347 s at commit 2356dea beside an ECO route |
+| `.ci/run` | the test command: what CI runs (sign-off of the sources, bench, coverage and mutants, the four-state check, the flow through global placement with its checks, the bad cases of the flow's own checks, of the hold trim and of the ECO repair's, late repair's and wire patch's checks, and the early sign-off), the independent steps side by side; 1,025 s in a clean run at commit 10c5113 on the otherwise idle build machine, 1,363 s at commit 0e04f96 beside two sign-off runs, 1,347 s at commit 2356dea beside an ECO route |
 | `make tech` | builds the seven-layer platform from the installed kit under build/tech |
 | `make flow-place` | synthesis, floorplan, macros, pins, grid, taps, scan, placement |
 | `make flow-gds views` | clock trees, routing, final database, GDS, LEF and Liberty abstracts |
@@ -205,7 +207,11 @@ and registers one Vt slower (to the kit's RVT) on the shortest hold paths, and m
 With `LATE_REPAIR=1`, a late repair then buffers and sizes on the routed extraction, a late
 route routes only the nets that it touched with every other wire kept, and the Vt-swap stage
 runs again; on F14 that left 170 router faults (run F15), so by default the final stage takes
-the first Vt swaps' database.
+the first Vt swaps' database. The late repair does not route the last route's faults again.
+Between the Vt swaps and the final stage, the wire patch (`flow/wire_patch.tcl`) adds the
+segments that `WIRE_PATCH` lists (`flow/wire_patch.txt` by default) to mend router faults that
+routing again does not clear; each patch names the shapes that it was drawn against and stops
+on any other route.
 A stage is redone when the content of a source that it reads changes, not when only its date
 does: each source has an MD5 stamp under build/content that is rewritten only when the sum
 changes, so a new checkout over a kept build folder redoes nothing that it does not have to.
