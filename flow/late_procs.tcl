@@ -143,13 +143,15 @@ proc legalize_changed {} {
 }
 
 # A net is touched when its pins changed, when one of its cells is new,
-# resized or moved, when it is in EXTRA, or when it has a pin on a cell in
-# the same row within 0.5 um of a new, resized, moved or removed cell: the router
-# chooses a pin's access with its neighbours in the row (flow/eco.tcl).
+# resized or moved, or when it is in EXTRA. The nets of the cells beside
+# them are not: every unchanged cell is locked in the legalization, so it
+# keeps its pins and its wires, and the router's repair passes rip up a
+# kept wire that a new cell's pins or wires crowd. In run F16 the nets of
+# the 233 cells beside the 86 changed ones made most of its 540 touched
+# nets, and four nets of F15's worst path after its route were touched.
 proc touched_nets {extra} {
   global cells_before pins_before
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set touched $extra
   set classes [dict create]
   set eco_insts {}
@@ -181,48 +183,17 @@ proc touched_nets {extra} {
       dict set touched $name $net
     }
   }
-  set bucket [expr {2 * $dbu}]
-  set margin [expr {$dbu / 2}]
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set b [expr {[$box xMin] / $bucket}]} {$b <= [$box xMax] / $bucket} {incr b} {
-      dict lappend rows "[$box yMin],$b" $inst
-    }
-  }
-  set boxes {}
   foreach inst $eco_insts {
-    set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax]]
-  }
-  set removed 0
-  dict for {name entry} $cells_before {
-    if {[$block findInst $name] eq "NULL"} {
-      lappend boxes [lindex $entry 2]
-      incr removed
-    }
-  }
-  set neighbours [dict create]
-  foreach box $boxes {
-    lassign $box x_min y_min x_max
-    set low [expr {$x_min - $margin}]
-    set high [expr {$x_max + $margin}]
-    for {set b [expr {$low / $bucket}]} {$b <= $high / $bucket} {incr b} {
-      if {![dict exists $rows "$y_min,$b"]} continue
-      foreach other [dict get $rows "$y_min,$b"] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $low || [$other_box xMin] > $high} continue
-        dict set neighbours [$other getName] $other
-      }
-    }
-  }
-  dict for {name inst} $neighbours {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
       dict set touched [$net getName] $net
     }
   }
-  puts "late repair: [llength $eco_insts] new, resized or moved cells and $removed removed ones, [dict size $neighbours] cells beside them"
+  set removed 0
+  dict for {name entry} $cells_before {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+  }
+  puts "late repair: [llength $eco_insts] new, resized or moved cells and $removed removed ones"
   return $touched
 }
