@@ -593,7 +593,7 @@ count is the detailed router's own violation count.
        estimates; 86 cells new or resized, three clock pins moved, 611 nets touched) and the
        late route of those nets with every other wire kept (16 passes, 2 h 28 min, 13,911
        violations after the first), then the Vt swaps again and the final stage, at dfc77a0;
-       not signed off. The late stages now run only with ``LATE_REPAIR=1``
+       not signed off
      - final
      - -18.5
      - -104.9
@@ -601,6 +601,52 @@ count is the detailed router's own violation count.
      - 0 (global route)
      - 170 (router), 162 in the centre strip
      -
+   * - F16
+     - F15's repair again at 2716752, without the last route's fault and the nets beside it
+       among the touched nets (540); the late route followed F15's pass for pass (884 after
+       the ninth pass, F15: 887) and was stopped by hand in its tenth
+     - stopped
+     -
+     -
+     -
+     -
+     - 884 (router, after pass 9)
+     -
+   * - F17
+     - F15's repair again at 3130afa, touching only the nets whose pins changed and those of
+       new and resized cells (180); late route 16 passes, 2 h 35 min (half of it beside F16),
+       5,614 violations after the first, setup -18.0 ps on its extraction (TNS -27.5 ps); then
+       the Vt swaps again (3 setup and 8 hold swaps); not signed off
+     - Vt swaps
+     - -11.8
+     - -11.8
+     - +4.0 (FF)
+     - 0 (global route)
+     - 46 (router), all in the centre strip
+     -
+   * - F14p
+     - F14 with the wire patch (commit e79ee15): final stage and GDS again (setup -11.56 ps,
+       hold +4.29 ps, as F14); ``signoff run --only routing`` on it found no fault; its whole
+       ``signoff run`` at b599e10 was lost with the build machine after lock, placement, size,
+       structure, design, grid, LVS and crossings had passed
+     - final, routing check
+     - -11.6
+     - -72.6
+     - +4.3 (FF)
+     - 0 (global route)
+     - 0 (routing check)
+     - as F14
+   * - F18
+     - F14 built again after the build machine was replaced: ``make THREADS=4`` from an empty
+       build folder, every stage's scripts and thread counts as F14's; synthesis gave F14's
+       62,039 cells; in progress when this table was last written
+     - running
+     -
+     -
+     -
+     -
+     -
+     - 62,039 synthesized
    * - HT1
      - trial of the hold trim stage's driver on F14's global-route database, with the global
        route's estimate written as SPEF in place of an extraction: 2,723 hold buffers, 470
@@ -631,7 +677,8 @@ Records:
   (H1 to H3, D1, D2), the Vt swaps through sign-off (F10), the hold swaps (F11, F12), the
   clean rebuild's first part (R1), the hold buffers that the routed timing does not need
   (HS1), the ECO's route in 25 passes (F13), the present RTL's layout through sign-off (F14, RF1),
-  the repair on the routed extraction (F15) and the hold trim stage with its trial (HT1)
+  the repair on the routed extraction (F15), the late route with fewer nets (F16, F17), the
+  wire patch (F14p), the rebuild after the machine's replacement (F18) and the hold trim stage with its trial (HT1)
 - ``f6_route.txt``: excerpts of F6's routing log and clock-slew figures
 - ``f8_route.txt``: excerpts of F8's routing, extraction and ECO repair, and its clock-slew
   figures
@@ -655,4 +702,6 @@ Records:
 - ``f14_signoff.txt``: F14's sign-off run and the own scripts', views' and hold-buffer count's
   result lines
 - ``f15_route.txt``: excerpts of F15's late repair, late route, second Vt swaps and final stage
+- ``f16_f17_route.txt``: excerpts of F16's and F17's late repairs and late routes, and F17's
+  faults by type, place and layer
 - ``signoff.csv``: the main figures of the last whole run, written by ``signoff run --record``
