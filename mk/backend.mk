@@ -28,14 +28,7 @@ signoff-run: signoff/power_sources.toml
 # CLOCK TREES, ROUTING AND ECO
 flow-cts: $(BUILD)/4_1_cts.odb
 flow-route: $(BUILD)/5_2_detail_route.odb
-# The database that the final stage takes (see LATE REPAIR AND ROUTE).
-ifeq ($(LATE_REPAIR),1)
-SWAPPED = $(BUILD)/5_8_vt_swap.odb
-else
-SWAPPED = $(BUILD)/5_5_vt_swap.odb
-endif
-
-flow-eco: $(SWAPPED)
+flow-eco: $(BUILD)/5_5_vt_swap.odb
 
 $(BUILD)/4_1_cts.odb: $(PLACED) $(call src,flow/cts.tcl flow/cts_branches.tcl) $(BACKEND_COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -78,41 +71,10 @@ $(BUILD)/5_3_eco_repair.odb: $(BUILD)/5_2_detail_route.odb $(BUILD)/5_2_hold_tri
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco_repair.odb $(call src,flow/eco_route.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_3_eco.log flow/eco_route.tcl
 
-# The route fix routes the faults that the ECO's reroute leaves again, with
-# the other wires kept. It has not converged on this design (runs E3, F5, F8f
-# and F9f, closure record), so it runs only with ROUTE_FIX=1, and the
-# ECO's reroute goes on to the Vt swaps.
-$(BUILD)/5_4_route_fix.odb: $(BUILD)/5_3_eco.odb $(call src,flow/route_fix.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
-	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_4_route_fix.log flow/route_fix.tcl
-
-ifeq ($(ROUTE_FIX),1)
-ROUTED = $(BUILD)/5_4_route_fix.odb
-else
-ROUTED = $(BUILD)/5_3_eco.odb
-endif
-
 # The last setup and slew misses are mended by LVT to SLVT swaps, which
 # leave every wire in place.
-$(BUILD)/5_5_vt_swap.odb: $(ROUTED) $(call src,flow/vt_swap.tcl flow/rvt.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
+$(BUILD)/5_5_vt_swap.odb: $(BUILD)/5_3_eco.odb $(call src,flow/vt_swap.tcl flow/rvt.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/5_5_vt_swap.log flow/vt_swap.tcl
-
-# LATE REPAIR AND ROUTE
-# What the Vt swaps leave is repaired on the routed extraction by buffering
-# and sizing, and only the nets that the repair touches are routed again,
-# from the guides of a global route of the repaired netlist, with every
-# other wire kept. The Vt swaps then run once more on the new route's
-# extraction. On F14 (run F15, commit dfc77a0) the route of 611 nets left
-# 170 router violations after 15 passes (F14: 1) and setup at -18.5 ps
-# after the Vt swaps (F14: -11.6 ps), so these stages run only with LATE_REPAIR=1, and the final
-# stage takes the first Vt swaps' database.
-$(BUILD)/5_6_late_repair.odb: $(BUILD)/5_5_vt_swap.odb $(call src,flow/late_repair.tcl flow/late_procs.tcl flow/eco_procs.tcl flow/wire_rc.tcl) $(BACKEND_COMMON)
-	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_6_late_repair.log flow/late_repair.tcl
-
-$(BUILD)/5_7_late_route.odb: $(BUILD)/5_6_late_repair.odb $(call src,flow/late_route.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
-	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(ROUTE_OPENROAD) -log $(BUILD)/logs/5_7_late_route.log flow/late_route.tcl
-
-$(BUILD)/5_8_vt_swap.odb: $(BUILD)/5_7_late_route.odb $(call src,flow/vt_swap.tcl flow/rvt.tcl flow/eco_procs.tcl) $(BACKEND_COMMON)
-	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(OPENROAD) -log $(BUILD)/logs/5_8_vt_swap.log flow/vt_swap.tcl
 
 # FINAL DATABASE AND GDS
 # KLayout resolves the LEF paths of its technology file from the DEF's
@@ -125,7 +87,7 @@ flow-gds: $(FINAL)/final.gds
 # added by hand to their nets (flow/wire_patch.tcl); the patch names the
 # shapes that it was drawn against and stops on any other route.
 WIRE_PATCH ?= flow/wire_patch.txt
-$(BUILD)/5_9_wire_patch.odb: $(SWAPPED) $(call src,flow/wire_patch.tcl $(WIRE_PATCH))
+$(BUILD)/5_9_wire_patch.odb: $(BUILD)/5_5_vt_swap.odb $(call src,flow/wire_patch.tcl $(WIRE_PATCH))
 	WIRE_PATCH=$(WIRE_PATCH) STAGE_INPUT=$< STAGE_OUTPUT=$@ openroad -threads 1 -no_init -exit -no_splash -log $(BUILD)/logs/5_9_wire_patch.log flow/wire_patch.tcl
 
 $(FINAL)/final.odb: $(BUILD)/5_9_wire_patch.odb $(call src,flow/final.tcl flow/rvt.tcl) $(BACKEND_COMMON)

@@ -19,7 +19,7 @@ declare -A titles=(
     [verdict_cases]="flow verdict fails on its planted faults"
     [floorplan_cases]="floorplan check fails on its bad cases"
     [hold_trim_cases]="hold trim's join and driver fail on their bad cases"
-    [eco_cases]="ECO, late-repair and wire-patch checks fail on their bad cases"
+    [eco_cases]="ECO and wire-patch checks fail on their bad cases"
     [early]="signoff early on the placed database"
 )
 

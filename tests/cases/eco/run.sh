@@ -2,20 +2,18 @@
 # Cases of the ECO repair's global-route checks (flow/eco.tcl, GUIDES), on
 # the small block of global_route.tcl: each path must pass 50 nets across
 # the die and stop on its own message with 1,500, which overflow the tracks
-# that cross it. Then cases of the late repair's and late route's checks on
-# the small block of late.tcl, and of the wire patch's on that of
-# patch.tcl. PLATFORM_DIR is the seven-layer platform
-# (make tech).
+# that cross it. Then cases of the wire patch's checks on the small block
+# of patch.tcl. PLATFORM_DIR is the seven-layer platform (make tech).
 work=$(mktemp -d)
 passed=0
 failed=0
 
-# run_case NAME NETS TOUCHED-OR-KIND EXPECTED [SCRIPT]
+# run_case NAME NETS TOUCHED EXPECTED
 run_case() {
-    name=$1 nets=$2 touched=$3 expected=$4 script=${5:-global_route.tcl}
+    name=$1 nets=$2 touched=$3 expected=$4
     mkdir -p "$work/$name"
-    if CASE_NETS=$nets CASE_TOUCHED=$touched CASE_KIND=$touched CASE_WORK="$work/$name" timeout 600 \
-        openroad -threads 2 -no_init -exit -no_splash tests/cases/eco/$script > "$work/$name.log" 2>&1; then
+    if CASE_NETS=$nets CASE_TOUCHED=$touched CASE_WORK="$work/$name" timeout 600 \
+        openroad -threads 2 -no_init -exit -no_splash tests/cases/eco/global_route.tcl > "$work/$name.log" 2>&1; then
         status=0
     else
         status=1
@@ -46,10 +44,6 @@ run_case incremental_overflow 1500 10 "ERROR FLW-0606"
 # Over the limit: the global route of the whole netlist.
 run_case whole_clear 50 1001 pass
 run_case whole_overflow 1500 1001 "ERROR FLW-0607"
-# The late repair's and late route's checks.
-run_case late_guides 50 guides pass late.tcl
-run_case late_guides_missing 50 guides_missing "ERROR FLW-1024" late.tcl
-run_case late_guides_overflow 1500 guides "ERROR FLW-1003" late.tcl
 
 # The wire patch's checks (flow/wire_patch.tcl) on the block of patch.tcl.
 # patch_case NAME KIND EXPECTED
