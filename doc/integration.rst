@@ -351,8 +351,8 @@ and listed in its pending list with their figures and causes:
   ``cfg_rdata`` to 0 while ``cfg_ack`` is still high, when ``cfg_rst_n`` falls in the last two
   ``cfg_clk`` cycles before the acknowledge. A top level that asserts ``cfg_rst_n`` alone must
   discard a read that meets it. The present RTL mends this (the read data register has no
-  reset). Its layout, run F14, is not released: it misses setup by 11.6 ps at SS and the slew
-  limit at 10 pins (README).
+  reset). It has no release yet: its last finished layout, run F14, misses setup by 11.6 ps at
+  SS, the slew limit at 10 pins and the clock slew limits at one clock pin (README).
 
 Timing meets at every corner and in both modes. Setup is +6.8 ps at SS, and every output meets
 its budget; the input paths were not read out on their own. Hold is +11.8, +10.2 and

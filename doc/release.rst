@@ -131,11 +131,12 @@ A register-port reset in the last two ``cfg_clk`` cycles before the acknowledge 
 raise ``cfg_ack`` with ``cfg_rdata`` 0, or turn ``cfg_rdata`` to 0 while ``cfg_ack`` is still
 high: the ``clk`` side cleared the read data while the acknowledge was still in its
 synchronizer. The bench's register-port reset test now covers it and fails on release 1.1's
-RTL. The RTL since (plan, RTL freeze) has no reset on the read data register. Its layout, run
-F14, is routed with one router fault, and LVS and DRC pass on it. It misses setup by 11.6 ps at
-SS and the slew limit at 10 pins, so no release comes from it yet (README). Until one does, a
-top level that asserts
-``cfg_rst_n`` alone must discard a read that meets the reset.
+RTL. The RTL since (plan, RTL freeze) has no reset on the read data register. Its last finished
+layout, run F14, misses setup by 11.6 ps at SS, the slew limit at 10 pins and the clock slew
+limits at one clock pin, and those misses are listed with their causes in the README. The next
+release comes from F14 with the wire patch that mends its one router fault, once the database,
+lost with the build machine, has been built again (run F18). Until then, a top level that
+asserts ``cfg_rst_n`` alone must discard a read that meets the reset.
 
 Views
 -----
