@@ -50,9 +50,15 @@ $(BUILD)/5_2_hold_trim.txt: $(BUILD)/5_2_detail_route.odb $(call src,flow/hold_t
 	@cat $(BUILD)/hold_trim/summary.txt
 
 # The join's and the driver's own failures on bad input (CI).
-.PHONY: hold-trim-cases
+.PHONY: hold-trim-cases hold-session-cases
 hold-trim-cases:
 	sh tests/cases/hold_trim/run.sh
+
+# The sessions' own failures, on a hold buffer added to the placed database
+# of CI's flow. It builds nothing: the database must exist.
+hold-session-cases:
+	PLATFORM_DIR=$(TECH) DONT_USE_CELLS="$(DONT_USE)" FUNC_SDC=$(FUNC_SDC) CASE_DB=$(CI_DB) \
+		sh tests/cases/hold_trim/sessions.sh
 
 # The ECO repair's global-route checks, FLW-0606 for the incremental route
 # and FLW-0607 for the route of the whole netlist, each passing and failing

@@ -7,7 +7,7 @@ results=$logs/steps
 
 # STEPS
 # In the order of the report. A step without a result counts as failed.
-steps=(technology sources coverage mutants fourstate placement flow_checks verdict_cases floorplan_cases hold_trim_cases eco_cases early)
+steps=(technology sources coverage mutants fourstate placement flow_checks verdict_cases floorplan_cases hold_trim_cases hold_session_cases eco_cases early)
 declare -A titles=(
     [technology]="reduced seven-layer technology"
     [sources]="signoff lock, design, bench"
@@ -19,6 +19,7 @@ declare -A titles=(
     [verdict_cases]="flow verdict fails on its planted faults"
     [floorplan_cases]="floorplan check fails on its bad cases"
     [hold_trim_cases]="hold trim's join and driver fail on their bad cases"
+    [hold_session_cases]="hold trim's sessions fail on their bad cases"
     [eco_cases]="ECO and wire-patch checks fail on their bad cases"
     [early]="signoff early on the placed database"
 )
@@ -72,13 +73,14 @@ step technology make tech
 flow_branch() {
     step placement make build/flow/3_2_scan_stitch.odb THREADS=8
     if ! grep -q '^passed' "$results/placement.result"; then
-        for id in flow_checks verdict_cases floorplan_cases early; do
+        for id in flow_checks verdict_cases floorplan_cases hold_session_cases early; do
             skip $id "the placement failed"
         done
         return
     fi
 
     step early signoff_verdict $logs/signoff-early -j 8 --early build/flow/3_2_scan_stitch.odb &
+    step hold_session_cases make hold-session-cases &
     step flow_checks make flow-ci THREADS=8
     step verdict_cases make flow-ci-cases
     step floorplan_cases make check-floorplan-cases THREADS=8

@@ -4,7 +4,9 @@
 # repair's changes do, and CASE_TOUCHED nets count as touched: over the ECO
 # route's limit of 1,000 the section routes the whole netlist again, at or
 # under it the incremental route serves. The GUIDES section is read from
-# flow/eco.tcl and run as it stands there.
+# flow/eco.tcl and run as it stands there. With CASE_MARKER set, the end of
+# the incremental route also leaves a congestion marker whose comment holds
+# no overflow figure, which the section must refuse (FLW-0605).
 set platform_dir $::env(PLATFORM_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -46,6 +48,20 @@ for {set i 0} {$i < $::env(CASE_TOUCHED)} {incr i} { dict set touched n$i 1 }
 global_route -start_incremental
 for {set i 0} {$i < $count} {incr i} {
   [[$block findInst e$i] findITerm A] connect [$block findNet n$i]
+}
+
+if {[info exists ::env(CASE_MARKER)]} {
+  rename global_route case_global_route
+  proc global_route {args} {
+    case_global_route {*}$args
+    if {"-end_incremental" in $args} {
+      set block [ord::get_db_block]
+      set top [odb::dbMarkerCategory_createOrGet $block "Global route"]
+      set kind [odb::dbMarkerCategory_createOrGet $top "Congestion"]
+      set marker [odb::dbMarker_create $kind]
+      $marker setComment $::env(CASE_MARKER)
+    }
+  }
 }
 
 set handle [open flow/eco.tcl]

@@ -7,6 +7,8 @@
 #   other_route keeps a segment that n0 does not hold (FLW-1104);
 #   bad_line    has a line of an unknown kind (FLW-1102);
 #   no_net      names a net that the block lacks (FLW-1103);
+#   no_length   adds a segment that starts where it ends, which the
+#               encoder draws as a point only (FLW-1105);
 #   no_file     writes no patch (FLW-1101).
 set platform_dir $::env(PLATFORM_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -46,6 +48,7 @@ set lines [dict create \
   other_route {{keep n0 M2 1296 711 4428 711} {add n0 M3 1296 675 1296 999}} \
   bad_line    {{keep n0 M2 1296 675 4428 675} {move n0 M3 1296 675 1296 999}} \
   no_net      {{keep n9 M2 1296 675 4428 675}} \
+  no_length   {{keep n0 M2 1296 675 4428 675} {add n0 M3 1296 675 1296 675}} \
   no_file     {}]
 if {$kind ne "no_file"} {
   set handle [open $work/patch.txt w]

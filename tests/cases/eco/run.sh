@@ -8,10 +8,11 @@ work=$(mktemp -d)
 passed=0
 failed=0
 
-# run_case NAME NETS TOUCHED EXPECTED
+# run_case NAME NETS TOUCHED EXPECTED [MARKER]
 run_case() {
     name=$1 nets=$2 touched=$3 expected=$4
     mkdir -p "$work/$name"
+    if [ -n "$5" ]; then export CASE_MARKER="$5"; else unset CASE_MARKER; fi
     if CASE_NETS=$nets CASE_TOUCHED=$touched CASE_WORK="$work/$name" timeout 600 \
         openroad -threads 2 -no_init -exit -no_splash tests/cases/eco/global_route.tcl > "$work/$name.log" 2>&1; then
         status=0
@@ -41,6 +42,8 @@ run_case() {
 # At or under the limit: the incremental route and its marker check.
 run_case incremental_clear 50 10 pass
 run_case incremental_overflow 1500 10 "ERROR FLW-0606"
+run_case incremental_marker 50 10 pass "capacity:4 usage:5 overflow:1"
+run_case incremental_unread 50 10 "ERROR FLW-0605" "capacity:4 usage:?"
 # Over the limit: the global route of the whole netlist.
 run_case whole_clear 50 1001 pass
 run_case whole_overflow 1500 1001 "ERROR FLW-0607"
@@ -88,6 +91,7 @@ patch_case patch_other_route other_route "ERROR FLW-1104"
 patch_case patch_bad_line bad_line "ERROR FLW-1102"
 patch_case patch_no_net no_net "ERROR FLW-1103"
 patch_case patch_no_file no_file "ERROR FLW-1101"
+patch_case patch_no_length no_length "ERROR FLW-1105"
 
 rm -rf "$work"
 echo "$passed passed, $failed failed"

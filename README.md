@@ -126,20 +126,17 @@ Open:
   The patch names the two segments that it was drawn against, so a route that differs from
   F14's stops it (FLW-1104) and needs a patch of its own.
 - a whole `make signoff` from one commit. The chain takes about thirteen hours on the build
-  machine, more than a working day, so it runs over several sessions. The stages are kept by
+  machine, more than a working day, so it runs over several days. The stages are kept by
   content, so a run goes on from the last stage built, and F18 is the first chain built in one
   build folder with unchanged scripts.
 - hold buffers: 2,435 in F14, above the target of about 2,000. The hold trim removed 369 ahead
   of the ECO's repair, the repair added 13, and the Vt-swap stage moved 73 gates one Vt slower.
-- checks not seen to fail on bad input: the ECO repair's FLW-0605 (an unread marker), the wire
-  patch's FLW-1105 (a segment that the encoder did not add) and the hold trim's Tcl sessions
-  (`flow/hold_surplus.tcl`, `flow/hold_removal.tcl`). FLW-0606, FLW-0607 and FLW-1101 to
-  FLW-1104 fail on their bad cases in CI (`make eco-cases`).
 
 The late repair (`flow/late_repair.tcl`, `flow/late_procs.tcl`, `flow/late_route.tcl`) and the
 route fix (`flow/route_fix.tcl`) are not part of the build or of CI, since the layout does not
 use them. They run at commit 806c7f3, with `make LATE_REPAIR=1` and `make ROUTE_FIX=1`, and
-their cases (`tests/cases/eco/late.tcl`) run there in `make eco-cases`.
+their cases (`tests/cases/eco/late.tcl`) run there in `make eco-cases`. Of their own errors,
+FLW-1002, FLW-1021 to FLW-1023, FLW-1025 and FLW-1026 have no bad case.
 
 ## Using it
 
@@ -150,7 +147,7 @@ ASAP7 kit.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: what CI runs (sign-off of the sources, bench, coverage and mutants, the four-state check, the flow through global placement with its checks, the bad cases of the flow's own checks, of the hold trim and of the ECO repair's and wire patch's checks, and the early sign-off), the independent steps side by side; 1,025 s in a clean run at commit 10c5113 on the otherwise idle build machine, 1,363 s at commit 0e04f96 beside two sign-off runs, 1,347 s at commit 2356dea beside an ECO route |
+| `.ci/run` | the test command: what CI runs (sign-off of the sources, bench, coverage and mutants, the four-state check, the flow through global placement with its checks, the bad cases of the flow's own checks, of the hold trim's join, driver and sessions and of the ECO repair's and wire patch's checks, and the early sign-off), the independent steps side by side; 1,025 s in a clean run at commit 10c5113 on the otherwise idle build machine, 1,363 s at commit 0e04f96 beside two sign-off runs, 1,347 s at commit 2356dea beside an ECO route |
 | `make tech` | builds the seven-layer platform from the installed kit under build/tech |
 | `make flow-place` | synthesis, floorplan, macros, pins, grid, taps, scan, placement |
 | `make flow-gds views` | clock trees, routing, final database, GDS, LEF and Liberty abstracts |
