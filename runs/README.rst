@@ -638,13 +638,15 @@ count is the detailed router's own violation count.
      - as F14
    * - F18
      - F14 built again after the build machine was replaced: ``make THREADS=4`` from an empty
-       build folder, every stage's scripts and thread counts as F14's; synthesis gave F14's
-       62,039 cells; in progress when this table was last written
-     - running
+       build folder, every stage's scripts and thread counts as F14's; every figure up to the
+       global route equals F14's (1,010,527 um of wire, 297 buffers and 343 resizes in the
+       setup repair, 66 hold buffers); the global-route stage took 1 h 50 min alone on the
+       machine; detailed routing was stopped with the session
+     - global route
+     - -18.1
      -
-     -
-     -
-     -
+     - +5.1
+     - 0
      -
      - 62,039 synthesized
    * - HT1

@@ -147,7 +147,7 @@ ASAP7 kit.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: what CI runs (sign-off of the sources, bench, coverage and mutants, the four-state check, the flow through global placement with its checks, the bad cases of the flow's own checks, of the hold trim's join, driver and sessions and of the ECO repair's and wire patch's checks, and the early sign-off), the independent steps side by side; 1,025 s in a clean run at commit 10c5113 on the otherwise idle build machine, 1,363 s at commit 0e04f96 beside two sign-off runs, 1,347 s at commit 2356dea beside an ECO route |
+| `.ci/run` | the test command: what CI runs (sign-off of the sources, bench, coverage and mutants, the four-state check, the flow through global placement with its checks, the bad cases of the flow's own checks, of the hold trim's join, driver and sessions and of the ECO repair's and wire patch's checks, and the early sign-off), the independent steps side by side; 1,025 s in a clean run at commit 10c5113 on the otherwise idle build machine, 1,363 s at commit 0e04f96 beside two sign-off runs, 1,347 s at commit 2356dea beside an ECO route, about 920 s at commit d34f286 beside a global route (from the log's first and last write) |
 | `make tech` | builds the seven-layer platform from the installed kit under build/tech |
 | `make flow-place` | synthesis, floorplan, macros, pins, grid, taps, scan, placement |
 | `make flow-gds views` | clock trees, routing, final database, GDS, LEF and Liberty abstracts |
