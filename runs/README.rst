@@ -639,15 +639,15 @@ count is the detailed router's own violation count.
    * - F18
      - F14 built again after the build machine was replaced: ``make THREADS=4`` from an empty
        build folder, every stage's scripts and thread counts as F14's; every figure up to the
-       global route equals F14's (1,010,527 um of wire, 297 buffers and 343 resizes in the
-       setup repair, 66 hold buffers); the global-route stage took 1 h 50 min alone on the
-       machine; detailed routing was stopped with the session
-     - global route
-     - -18.1
-     -
-     - +5.1
+       detailed route equals F14's (global route 1,010,527 um of wire, setup -18.1 ps; detailed
+       route 15 passes to 43 violations, 884,604 um); global route 1 h 50 min and detailed
+       route 1 h 30 min alone on the machine; continued from there
+     - detailed routing, extracted
+     - -66.1
+     - -6,763
+     - -12.3 (FF)
      - 0
-     -
+     - 43 (router)
      - 62,039 synthesized
    * - HT1
      - trial of the hold trim stage's driver on F14's global-route database, with the global
