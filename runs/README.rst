@@ -641,7 +641,8 @@ count is the detailed router's own violation count.
        build folder, every stage's scripts and thread counts as F14's; every figure up to the
        detailed route equals F14's (global route 1,010,527 um of wire, setup -18.1 ps; detailed
        route 15 passes to 43 violations, 884,604 um); global route 1 h 50 min and detailed
-       route 1 h 30 min alone on the machine; continued from there
+       route 1 h 30 min alone on the machine; the hold trim's list equals F14's (369); the ECO
+       repair was stopped with the session
      - detailed routing, extracted
      - -66.1
      - -6,763

@@ -32,8 +32,9 @@ F14's databases were lost when the build machine was replaced, before the whole 
 F14p had finished. Run F18 builds them again with `make` from an empty build folder. The
 scripts of every stage and the thread counts are those of F14 (the stages up to routing have not
 changed since commit 3952f97, the ECO and Vt-swap stages since 305f9b2), so F18 is expected to
-repeat F14 and take the same wire patch. Up to the detailed route and its extraction it has
-repeated F14 figure for figure (runs, closure record). No release comes from the present RTL until F18 has
+repeat F14 and take the same wire patch. Up to the hold trim it has repeated F14 figure for
+figure (runs, closure record), and the ECO repair, the ECO's full reroute, the Vt swaps, the
+wire patch and the final stage are still to run. No release comes from the present RTL until F18 has
 done so and its sign-off, views and own scripts have run.
 
 ## Targets and results
